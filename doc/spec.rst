@@ -1,0 +1,237 @@
+Balkhash-ETE design specification
+=================================
+
+Balkhash-ETE is the egress VLAN tag editor of a 32-port Gigabit Ethernet provider-bridge switch. It sits between the
+buffer manager to the north and the MAC cluster to the south. Four identical slices each serve eight egress ports. A
+slice parses the tags of every frame, looks the egress port and outer VID up in a two-way translation table, asks the
+top whether the port is a member of the frame's VLAN, and rewrites the tag stack while the frame streams through. The
+top holds the VLAN membership tables, the APB slave, indirect table access and the per-port counters.
+
+The ports, registers and table formats are in the interface specification. This page gives the function, the pipeline,
+the memories, clocks, resets and the floorplan, with the sizes and margins that follow from them.
+
+Hierarchy
+---------
+
+=========== ================ ======================= ==================================================================
+Level       Module           Instances               Contents
+=========== ================ ======================= ==================================================================
+partition   ``ete_slice``    ``u_slice0`` to         parser, hash, translation table (two macros), lookup tracker,
+                             ``u_slice3``, west to   hold buffer, decision, PCP/DEI remap, rewriter, output FIFO,
+                             east                    configuration registers, macro clear
+top         ``ete_top``      one                     APB slave, clock-domain crossing, registers, table engine,
+                                                     membership banks (eight macros), bank arbiter and crossbar,
+                                                     counters, reset synchronizers, spine pipeline
+=========== ================ ======================= ==================================================================
+
+The slice is hardened once and placed four times, so it has no parameter that differs between copies. Its sizing
+parameter is ``OUT_FIFO_DEPTH`` (2 to 8). SRAMs, clock gates and synchronizers sit behind ``ete_sram_512x64``,
+``ete_clock_gate``, ``ete_sync`` and ``ete_reset_sync``, with one implementation for each kit.
+
+Frame editing
+-------------
+
+This section is the reference for the model and the testbench. A frame of L bytes b[0] to b[L-1] arrives with its
+egress port p (local port i = p mod 8).
+
+Parsing
+^^^^^^^
+
+A 4-byte word at byte n is a tag when its bytes lie inside the frame (n + 4 <= L) and its first two bytes, read
+big-endian, equal the S-TPID, the C-TPID or the extra TPID of the slice. The outer tag is the word at byte 12, and the
+inner tag the word at byte 16 when the outer tag was found. At most two tags are parsed, so n_in is 0, 1 or 2. A tag's
+TCI holds PCP in bits 15:13, DEI in bit 12 and the VID in bits 11:0.
+
+The frame's VLAN v is the VID of the outer tag, or PVID[i] when n_in = 0.
+
+Lookup and membership
+^^^^^^^^^^^^^^^^^^^^^
+
+The translation table is searched for the key (p, v) as the interface specification describes. The membership table
+gives member[v][p] and untagged[v][p]. A frame whose port is not a member of v is discarded: no beat of it leaves, and
+it gives a discard event.
+
+The new tag stack
+^^^^^^^^^^^^^^^^^
+
+The stack starts as the parsed tags, outer first. The S-tag is (S-TPID, ``s_tci``) and the C-tag (C-TPID, ``c_tci``), both
+from the slice's registers and the matched entry. The selected tag is the S-tag when ``select`` is 0 and the C-tag when
+it is 1. With n the entry's count (1 or 2) and e = min(n, n_in):
+
+=========== ============================================================================================
+Action      Stack after the action
+=========== ============================================================================================
+miss, none  unchanged
+PUSH 1      the selected tag, then the stack
+PUSH 2      the S-tag, the C-tag, then the stack
+POP n       the stack without its first e tags
+SWAP n      e = 2: the S-tag, the C-tag. e = 1: the selected tag, then the stack without its first tag.
+            e = 0: unchanged
+=========== ============================================================================================
+
+Then, when untagged[v][p] is set and the stack is not empty, its first tag is removed. Last, when the stack is not
+empty, bits 15:12 of its first tag's TCI are replaced by entry {PCP, DEI} of port i's remap table.
+
+A frame shorter than 12 bytes leaves unchanged, after the membership check. Every other frame leaves as b[0..11],
+then the stack, then b[12 + 4 n_in .. L-1]. Its length is L + 4 (s - n_in) for a stack of s tags, so the body moves by
+-8 to +8 bytes in 4-byte steps. The frame counts as edited when its bytes differ from those that arrived, and gives an
+edit event; otherwise it gives an event with neither flag.
+
+Examples, with the reset TPIDs and identity remap:
+
+- An untagged frame to a port with PVID 10, hit by PUSH 2 with S-VID 100 and C-VID 10, leaves with
+  88A8 0064, 8100 000A at byte 12, 8 bytes longer.
+- A double-tagged frame hit by POP 2 on a port that is untagged in the VLAN leaves without tags, 8 bytes shorter. The
+  untagged rule finds an empty stack and does nothing.
+- A single-tagged frame hit by SWAP 2 with ``select`` = 1 leaves with one tag, the C-tag.
+- A frame with 81 00 at bytes 12-13 and 14 bytes in all has no tag, because the TCI would lie outside the frame.
+
+Pipeline of the slice
+---------------------
+
+Cycle numbers count from the cycle in which beat 0 is transferred at ``bm``. Every stage below sustains one beat per
+cycle.
+
+======= ================ ========================================================================================
+Cycle   Unit             Work
+======= ================ ========================================================================================
+0       input register   the beat is registered and written into the hold buffer (16 entries of 140 bits)
+1       parser           outer tag from beat 0, the frame's VLAN; the membership request register is loaded
+2       parser, hash     inner tag from beat 1; the two hash indices drive the translation macros
+3       translation      both ways read; read data registered at the macro pins
+4       compare          key compare per way, way 0 wins; the push count becomes known
+2-8     membership       request at the pins in cycle 2, response at the pins in cycle 8
+8       decision         discard, or the new tag stack, the shift and the event; waits for beat 1 or ``eop``
+9-10    rewriter         insert the new tags at byte 12 and move the body across beats through an 8-byte carry
+11-12   output FIFO      ``OUT_FIFO_DEPTH`` entries with registered outputs at the ``mac`` pins
+======= ================ ========================================================================================
+
+The first output beat is at the ``mac`` pins in cycle 12 for a frame that keeps or grows its length, and in cycle 13
+for one that shrinks, because output beat 0 then needs bytes of input beat 1. The bound is 14.
+
+Lookups are issued one per frame, at most one in four cycles, with up to three in flight. Membership responses return
+in order because each slice has its own banks.
+
+Flow control
+^^^^^^^^^^^^
+
+The slice holds the latency bound by lowering ``bm_ready`` before a frame whose first beat would otherwise wait. It
+counts the output backlog in cycles: beats still to leave from the hold buffer, the rewriter and the FIFO, plus one
+for every frame whose translation shows a push, from cycle 4 on. It accepts the first beat of a frame only when the
+next lookup slot is free in the following cycle and the backlog is small enough for the frame to leave in time.
+``bm_ready`` also falls when the hold buffer is full. Because the backlog includes the FIFO, a ``mac_ready`` stall
+lowers ``bm_ready`` until the stall's backlog has drained.
+
+After a core reset the slice drops beats until the first ``sop`` (interface specification, Clocks and resets).
+
+Memories
+--------
+
+=============== ========= =========================================== ================================================
+Table           Where     Macros (IHP)                                Organization
+=============== ========= =========================================== ================================================
+translation     slice     ``u_xlate_way0``, ``u_xlate_way1``          one way per macro, 512 sets, 1,024 entries
+membership      top       ``u_vlan_bank0`` to ``u_vlan_bank7``        banks 2s and 2s+1 for slice s, four VLANs a word
+=============== ========= =========================================== ================================================
+
+Every macro is ``RM_IHPSG13_1P_512x64_c2_bm_bist``: single-port, one-cycle read, bit write mask. The wrapper
+``ete_sram_512x64`` offers byte write enables, because the sky130 reference builds each table from two 32-bit macros
+with byte masks; every masked write of this design is byte-aligned. The BIST inputs are tied low and ``A_DLY`` high.
+The read data of every macro is registered at its pins, because the read takes about 6.5 ns of the 8.7 ns period at
+the slow corner.
+
+A lookup always has the port. A table access from APB waits for the first cycle in which its macro has no lookup.
+Each macro sees at most one lookup in four cycles, so the wait is at most three cycles whatever the traffic, and frame
+timing never depends on table accesses.
+
+The macros have no reset. After the core reset ends, the top and every slice write zeros to all their words in
+parallel (512 cycles), so every translation entry is invalid and no port is a member of any VLAN.
+
+Clocks and resets
+-----------------
+
+=============== ============= ============= ========================================================
+Clock           func          shift         Domain
+=============== ============= ============= ========================================================
+``core_clk``    8.695 ns      50 ns         frames, tables, counters, slices
+``apb_clk``     20 ns         50 ns         APB slave, asynchronous to ``core_clk``
+=============== ============= ============= ========================================================
+
+``core_rst_n`` enters ``ete_reset_sync`` in the top, which asserts at once and releases on the second ``core_clk`` edge.
+The synchronized reset then passes through a two-stage register pipeline to every slice, and through an equally deep
+pipeline to the top's own core logic, so all five leave reset in the same cycle and start their macro clear together.
+The slice's ``core_rst_n`` input is therefore synchronous to ``core_clk``. ``apb_rst_n`` has its own
+``ete_reset_sync`` on ``apb_clk``.
+
+The minimum low time of each reset (4 cycles of its own clock) covers the synchronizer and lets the asynchronous
+assertion reach every register. Nothing else needs a longer reset. The APB side learns of a core reset through a
+synchronized copy of the core-ready status, which stays low for the reset and the 512-cycle clear, far longer than the
+synchronizer's three APB cycles. The core learns of an APB reset through the request line, which the reset clears.
+
+In ``scan_mode`` every reset is held inactive at its point of use, after the pipeline, because the pipeline registers
+are on the scan chains.
+
+Clock-domain crossing
+^^^^^^^^^^^^^^^^^^^^^
+
+============================ ================ =============================================================
+Signal                       Scheme           Notes
+============================ ================ =============================================================
+request (APB to core)        synchronizer     two flops; the core acts on it only after seeing it low since
+                                              its own reset
+address, write data, write   qualified        loaded by the APB side when a transfer starts, no reset; read
+                                              by the core in the cycle it first sees the request
+acknowledge (core to APB)    synchronizer     two flops; the APB side starts a transfer only with it low
+read data                    qualified        loaded by the core with the result, no reset; captured by the APB
+                                              side when it sees the acknowledge
+core ready (core to APB)     synchronizer     two flops
+============================ ================ =============================================================
+
+The APB side ends a waiting access with ``apb_pslverr`` as soon as the synchronized core-ready status is low, and then
+waits for the acknowledge to be low before the next transfer.
+
+Scan and clock gating
+---------------------
+
+Every flop is scan-replaced. The chains are stitched by placement, four in each slice and five in the top (four of
+``core_clk`` registers, one of ``apb_clk`` registers), never mixing the domains, and never ending on a synchronizer's
+first stage. Register banks with an enable (hold buffer entries, FIFO entries, configuration registers, counters,
+macro read registers) are clocked through ``ete_clock_gate``, whose test enable is ``scan_en``.
+
+Floorplan
+---------
+
+The die is a strip of about 6.2 mm by 1.38 mm (4.5:1) at 53% utilization. The top's block takes the west 1.75 mm at
+full height, and the four slices of about 1.07 mm by 1.24 mm sit east of it under a 120 um spine, 40 um apart, slice 0
+at the west. Frames enter on the north edge above their slice and leave on the south edge below it; clocks, resets,
+APB and scan pins are on the west edge.
+
+In a slice, the two translation macros are stacked against one side at the north end, the upper one mirrored so that
+its pins face the parser and hash band on the north edge and the lower one facing the compare logic. The hold buffer,
+rewriter and output FIFO fill the column from north to south.
+
+The grid has Metal1 rails, horizontal Metal5 straps that cross the macros' vertical Metal4 supply pins, and vertical
+TopMetal1 straps, which are the block's supply pins. TopMetal2 is left to the chip's power. The slice's TopMetal1 straps
+lie on the top's pitch, so that the top's straps overlap them. The 3% static IR-drop limit is shared as 1.5% in the
+slice and 1.5% in the top.
+
+Sizes and budgets
+-----------------
+
+=================== ============ ========= ================ ============
+Level               Cells        Flops     Std-cell area    Macro area
+=================== ============ ========= ================ ============
+``ete_slice``       about 17,000 about 4,400 about 0.42 mm2 0.30 mm2
+``ete_top`` (own)   about 14,000 about 4,000 about 0.37 mm2 1.20 mm2
+all                 about 82,000                            2.40 mm2
+=================== ============ ========= ================ ============
+
+================================= ================================================================================
+Path                              Budget at the slow corner
+================================= ================================================================================
+``bm`` pin to input register      8.695 - 3.9 input delay - 0.26 uncertainty = 4.5 ns, less setup
+output register to ``mac`` pin    8.695 - 3.5 output delay - 0.26 = 4.9 ns
+macro clock to read register      about 6.5 ns of read, about 1.4 ns left after the 5% derate and uncertainty
+spine stage                       up to 4.5 mm of buffered wire in one cycle, about 1.6 ns
+APB pins                          10 ns of the 20 ns period each way
+================================= ================================================================================
