@@ -1,0 +1,98 @@
+# Balkhash-ETE implementation flow on IHP SG13G2
+
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 8
+export NUM_CORES
+PYTHON ?= python3
+
+# RTL: the design files' lists once they exist, else all of rtl/
+design_files = $(if $(wildcard designs/$(1).json),$(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/$(1).json"))["files"]))'),$(wildcard rtl/*.sv rtl/ihp/*.sv))
+SLICE_RTL ?= $(call design_files,ete_slice)
+TOP_RTL ?= $(call design_files,ete_top)
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile
+ORFS_slice = $(ORFS) DESIGN_CONFIG=flow/ete_slice/config.mk WORK_HOME=build/ete_slice ETE_SLICE_FILES="$(SLICE_RTL)" \
+  $(if $(SLICE_WIDTH),SLICE_WIDTH=$(SLICE_WIDTH)) $(if $(SLICE_HEIGHT),SLICE_HEIGHT=$(SLICE_HEIGHT))
+ORFS_top = $(ORFS) DESIGN_CONFIG=flow/ete_top/config.mk WORK_HOME=build/ete_top ETE_TOP_FILES="$(TOP_RTL)" \
+  SLICE_VIEWS=build/ete_slice/views
+SLICE_RESULTS = build/ete_slice/results/ihp-sg13g2/ete_slice/base
+TOP_RESULTS = build/ete_top/results/ihp-sg13g2/ete_top/base
+
+# Run-time copy of the SRAM views: the kit states the read data's max_capacitance in the wrong unit
+SRAM = RM_IHPSG13_1P_512x64_c2_bm_bist
+SRAM_VIEWS = $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m55C,build/kit/$(SRAM)_$(corner).lib)
+build/kit/%.lib: $(FLOW_HOME)/platforms/ihp-sg13g2/lib/%.lib
+	mkdir -p $(@D)
+	sed 's/max_capacitance *: *"6.4e-14"/max_capacitance : 0.064/' $< > $@
+
+# Stage inputs
+COMMON = flow/common/tracks.tcl flow/common/fastroute.tcl flow/common/tapcell.tcl
+slice_synth = $(SLICE_RTL) flow/ete_slice/config.mk sdc/ete_slice_flow.sdc sdc/ete_slice_ports.tcl
+slice_floorplan = $(COMMON) flow/common/scan_replace.tcl $(filter-out %/targets.tcl,$(wildcard flow/ete_slice/*.tcl))
+slice_place = flow/common/scan_stitch.tcl flow/common/resize.tcl flow/common/place.tcl
+slice_views = flow/common/abstract.tcl
+top_synth = $(TOP_RTL) flow/ete_top/config.mk sdc/ete_top_flow.sdc sdc/ete_top_ports.tcl build/ete_slice/stamps/views.done
+top_floorplan = $(COMMON) flow/common/scan_replace.tcl $(filter-out %/targets.tcl,$(wildcard flow/ete_top/*.tcl))
+top_place = flow/common/scan_stitch.tcl flow/common/resize.tcl flow/common/place.tcl
+
+.PHONY: FORCE
+FORCE:
+
+# A stage runs again when the hash of its inputs changes, not when their dates do
+build/%.inputs: FORCE
+	@STAMP_SETTINGS="$(SLICE_WIDTH) $(SLICE_HEIGHT) $(TOP_WIDTH)" scripts/stamp.sh $@ \
+	  $($(subst ete_,,$(firstword $(subst /, ,$*)))_$(notdir $*))
+
+define stages
+.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-timing $(1)-check
+$(1)-synth: build/ete_$(1)/stamps/synth.done
+$(1)-floorplan: build/ete_$(1)/stamps/floorplan.done
+$(1)-place: build/ete_$(1)/stamps/place.done
+
+build/ete_$(1)/stamps/synth.done: build/ete_$(1)/stamps/synth.inputs $(SRAM_VIEWS)
+	$$(ORFS_$(1)) do-yosys-canonicalize do-yosys do-1_synth
+	$$(ORFS_$(1)) run RUN_SCRIPT=flow/common/cell_count.tcl RUN_LOG_NAME_STEM=1_cell_count
+	touch $$@
+
+build/ete_$(1)/stamps/floorplan.done: build/ete_$(1)/stamps/floorplan.inputs build/ete_$(1)/stamps/synth.done
+	$$(ORFS_$(1)) do-floorplan
+	touch $$@
+
+build/ete_$(1)/stamps/place.done: build/ete_$(1)/stamps/place.inputs build/ete_$(1)/stamps/floorplan.done
+	$$(ORFS_$(1)) do-place
+	touch $$@
+
+$(1)-timing: $(1)-place
+	for mode in func shift; do \
+	  $$(ORFS_$(1)) run RUN_SCRIPT=flow/common/report_timing.tcl RUN_LOG_NAME_STEM=3_timing_$$$$mode TIMING_MODE=$$$$mode || exit 1; \
+	done
+
+$(1)-check: $(1)-place
+	$$(ORFS_$(1)) run RUN_SCRIPT=scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=3_check_floorplan \
+	  CHECK_TARGETS=flow/ete_$(1)/targets.tcl CHECK_ODB=$$($(shell echo $(1) | tr a-z A-Z)_RESULTS)/3_place.odb
+endef
+$(eval $(call stages,slice))
+$(eval $(call stages,top))
+
+# Slice views for the top, one session per corner
+.PHONY: slice-views
+slice-views: build/ete_slice/stamps/views.done
+build/ete_slice/stamps/views.done: build/ete_slice/stamps/views.inputs build/ete_slice/stamps/place.done
+	mkdir -p build/ete_slice/views
+	for corner in slow typ fast; do \
+	  $(ORFS_slice) run RUN_SCRIPT=flow/common/abstract.tcl RUN_LOG_NAME_STEM=3_abstract_$$corner VIEW_CORNER=$$corner \
+	    VIEW_DIR=build/ete_slice/views || exit 1; \
+	done
+	touch $@
+
+# Floorplan check against a known bad case: the check must fail and name every fault
+.PHONY: check-floorplan-bad
+check-floorplan-bad:
+	tests/cases/floorplan_bad/run.sh
+
+# Continuous integration: the slice through global placement, then sign-off's early checks on it
+.PHONY: ci ci-flow ci-early
+ci: ci-flow ci-early
+ci-flow: slice-check slice-timing check-floorplan-bad
+ci-early: slice-place
+	signoff run signoff/ete_slice.toml --early $(SLICE_RESULTS)/3_place.odb

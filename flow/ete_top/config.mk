@@ -1,0 +1,96 @@
+# ete_top on IHP SG13G2, with the slice as a hardened block, driven by the Makefile at the repository root
+
+# Design
+export PLATFORM = ihp-sg13g2
+export DESIGN_NAME = ete_top
+export DESIGN_NICKNAME = ete_top
+export VERILOG_FILES = $(ETE_TOP_FILES)
+export SDC_FILE = sdc/ete_top_flow.sdc
+export FLOW_SDC = $(SDC_FILE)
+export SRAM = RM_IHPSG13_1P_512x64_c2_bm_bist
+export SLICE = ete_slice
+export FLOW_DIR = flow/ete_top
+export COMMON_DIR = flow/common
+
+# The SRAM's Liberty states its output's max_capacitance as 6.4e-14 in pF units, which stops repair
+# (RSZ-0169). The flow reads a run-time copy with 0.064 pF, built by the Makefile under build/kit.
+export KIT_VIEWS = build/kit
+
+# Corners, with the slice's views written one corner per session
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                        $(KIT_VIEWS)/$(SRAM)_slow_1p08V_125C.lib $(SLICE_VIEWS)/$(SLICE)_slow.lib
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $(KIT_VIEWS)/$(SRAM)_fast_1p32V_m55C.lib $(SLICE_VIEWS)/$(SLICE)_fast.lib
+export TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                       $(KIT_VIEWS)/$(SRAM)_typ_1p20V_25C.lib $(SLICE_VIEWS)/$(SLICE)_typ.lib
+export LIB_FILES = $(SLOW_LIB_FILES)
+export ADDITIONAL_LIBS = $(KIT_VIEWS)/$(SRAM)_slow_1p08V_125C.lib $(SLICE_VIEWS)/$(SLICE)_slow.lib
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(SRAM).lef $(SLICE_VIEWS)/$(SLICE).lef
+export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/$(SRAM).gds
+
+# Synthesis
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 2000
+export ABC_AREA = 1
+export ABC_CLOCK_PERIOD_IN_PS = 8695
+export REMOVE_ABC_BUFFERS = 1
+
+# Floorplan
+# The strip is derived in the floorplan document: the top block at the west, four slices 39.6 um apart at the
+# east, flush with the east and south core edges, and the spine above them.
+export TOP_WIDTH ?= 6200.0
+export TOP_HEIGHT ?= 1380.0
+export SLICE_WIDTH ?= 1070.4
+export SLICE_HEIGHT ?= 1240.0
+export SLICE_CHANNEL = 39.6
+export CORE_SPACE = 10.0
+export DIE_AREA = 0 0 $(TOP_WIDTH) $(TOP_HEIGHT)
+export CORE_AREA = $(CORE_SPACE) $(CORE_SPACE) \
+  $(shell echo "$(TOP_WIDTH) - $(CORE_SPACE)" | bc) $(shell echo "$(TOP_HEIGHT) - $(CORE_SPACE)" | bc)
+export MAKE_TRACKS = $(COMMON_DIR)/tracks.tcl
+# Pins are placed by script, so the platform's pad views stay out
+export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
+export LOAD_ADDITIONAL_FILES = 0
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export MACRO_PLACE_HALO = 10 10
+export BANK_CHANNEL = 80.0
+export BANK_COLUMN_GAP = 40.0
+export TAPCELL_TCL = $(COMMON_DIR)/tapcell.tcl
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/slice_straps.tcl
+export STRAP_PITCH = 74.0
+
+# Scan: chains 16 to 19 on core_clk, 20 on apb_clk; 0 to 15 are the slices' own
+export SCAN_CHAINS = core_clk {16 17 18 19} apb_clk {20}
+export SCAN_CELLS = sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2 \
+                    sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+export SCAN_SYNC_FIRST = *u_stage1
+export POST_FLOORPLAN_TCL = $(COMMON_DIR)/scan_replace.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(COMMON_DIR)/scan_stitch.tcl
+
+# Placement
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 0
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_RESIZE_TCL = $(COMMON_DIR)/resize.tcl
+export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/place.tcl
+
+# Clock tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(COMMON_DIR)/cts.tcl
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export HOLD_SLACK_MARGIN = 0.05
+
+# Routing
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal1
+export FASTROUTE_TCL = $(COMMON_DIR)/fastroute.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(COMMON_DIR)/route.tcl
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+
+# Runs repeat with a fixed thread count and seed
+export NUM_CORES ?= 8
+export OR_SEED = 1

@@ -1,0 +1,20 @@
+# Top floorplan geometry shared by the macro, pin and grid scripts
+
+# Slice 0 is the westmost. The last slice is flush with the east core edge and all four with the south
+# edge, so their mac pins lie 10 um above the top's; the spine takes the band above them.
+proc ::slice_origin {block index count} {
+  set core [$block getCoreArea]
+  set pitch [expr {$::env(SLICE_WIDTH) + $::env(SLICE_CHANNEL)}]
+  set first [expr {[$core xMax] / 1000.0 - $::env(SLICE_WIDTH) - ($count - 1) * $pitch}]
+  return [list [expr {$first + $index * $pitch}] [expr {[$core yMin] / 1000.0}]]
+}
+
+proc ::instances_of {block master} {
+  set names {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $master} {
+      lappend names [$inst getName]
+    }
+  }
+  return [lsort -dictionary $names]
+}

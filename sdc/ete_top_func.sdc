@@ -1,0 +1,21 @@
+# ete_top, functional mode
+
+# Clocks
+create_clock -name core_clk -period 8.695 [get_ports core_clk]
+create_clock -name apb_clk -period 20.0 [get_ports apb_clk]
+set_clock_uncertainty -setup 0.26 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Test pins inactive
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports scan_mode]
+
+# Ports
+set scan_budget 1.8
+source sdc/ete_top_ports.tcl
