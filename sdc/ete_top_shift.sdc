@@ -13,7 +13,7 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# Shift
+# Test pins held for shift
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports scan_mode]
 
