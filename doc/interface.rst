@@ -171,9 +171,12 @@ high) to the cycle with ``apb_pready`` high, both counted, is:
 ============================== ======= ====================================================================
 Target                         Cycles  Notes
 ============================== ======= ====================================================================
-``ID``, ``STATUS``             2       APB domain
-Top core registers, counters   4 to 7  Add up to 4 when the previous core access ended less than 4 cycles ago
-Slice registers                6 to 10 Add up to 4 when the previous core access ended less than 4 cycles ago
+``ID``, ``STATUS``             2       APB domain. The same for unmapped addresses outside 0x2000 to 0x23FF
+                                       and for core-domain accesses refused because the core is not ready
+Top core registers, counters   5 to 7  Add up to 3 when the setup phase directly follows the pready cycle
+                                       of the previous core-domain access, 2 after one idle cycle, 1 after two
+Slice registers                7 to 8  Add up to 3 when the setup phase directly follows the pready cycle
+                                       of the previous core-domain access, 2 after one idle cycle, 1 after two
 ============================== ======= ====================================================================
 
 The low end of each range is met when ``core_clk`` edges fall just after the ``apb_clk`` edges, and the high end when

@@ -1,0 +1,105 @@
+// Per-port frame counters: a discard and an edit counter for each of the 32 ports, 32 bits,
+// wrapping. Each slice has its own incrementer, since it gives at most one event a cycle.
+// A read returns the counter as it stood in the cycle before the request reached us, so we
+// take back an increment that landed in that cycle.
+module ete_counters (
+  input  logic            clk,
+  input  logic            rst_n,
+  input  logic            scan_en,
+  input  logic            core_ready,
+
+  input  logic [3:0]      evt_valid,
+  input  logic [3:0][2:0] evt_port,
+  input  logic [3:0]      evt_discard,
+  input  logic [3:0]      evt_edit,
+
+  input  logic            read,
+  input  logic [5:0]      read_index,
+  output logic            read_valid,
+  output logic [31:0]     read_value
+);
+
+  logic [63:0][31:0] count;
+  logic [3:0]        last_valid;
+  logic [3:0][3:0]   last_index;
+
+  // increment, one read-modify-write per slice
+  for (genvar s = 0; s < 4; s++) begin : g_slice
+    logic        increment;
+    logic [3:0]  index;
+    logic [31:0] next;
+
+    assign increment = evt_valid[s] & (evt_discard[s] | evt_edit[s]) & core_ready;
+    assign index     = {evt_port[s], evt_edit[s]};
+    assign next      = count[16*s + int'(index)] + 32'd1;
+
+    for (genvar k = 0; k < 16; k++) begin : g_counter
+      logic        load;
+      logic        counter_clk;
+      logic [31:0] value;
+
+      // open in reset too, so a clock edge clears the counter even without a reset edge
+      assign load = (increment & (index == 4'(k))) | ~rst_n;
+
+      ete_clock_gate u_gate (
+        .clk     (clk),
+        .en      (load),
+        .test_en (scan_en),
+        .gclk    (counter_clk)
+      );
+
+      always_ff @(posedge counter_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          value <= 32'd0;
+        end else begin
+          value <= next;
+        end
+      end
+
+      assign count[16*s + k] = value;
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        last_valid[s] <= 1'b0;
+      end else begin
+        last_valid[s] <= increment;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      last_index[s] <= index;
+    end
+  end
+
+  // read, first stage: select and note the increment of the latch cycle
+  logic        read_pending;
+  logic        read_hit;
+  logic [31:0] read_count;
+  logic        read_clk;
+
+  ete_clock_gate u_read_gate (
+    .clk     (clk),
+    .en      (read),
+    .test_en (scan_en),
+    .gclk    (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    read_count <= count[read_index];
+    read_hit   <= last_valid[read_index[5:4]] & (last_index[read_index[5:4]] == read_index[3:0]);
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_pending <= 1'b0;
+    end else begin
+      read_pending <= read;
+    end
+  end
+
+  // read, second stage
+  assign read_valid = read_pending;
+  assign read_value = read_count - {31'd0, read_hit};
+
+endmodule
