@@ -31,6 +31,7 @@ module ete_tb;
   logic core_rst_n;
   logic apb_rst_n;
   real  apb_shift_ns;
+  real  apb_half_ns;
 
   // APB
   logic        apb_psel;
@@ -181,6 +182,8 @@ module ete_tb;
   longint      last_core_access_end;
   logic [7:0]  ready_history;
   int          access_low  [3];
+  int          refusals;
+  int          busy_refusals;
   int          access_high [3];
 
   typedef struct packed {
@@ -230,6 +233,8 @@ module ete_tb;
   task automatic finish_run();
     $display("frames: %0d sent, %0d out, %0d discarded, %0d edited; %0d latency checks, largest %0d cycles",
              frames_sent, frames_out, frames_discarded, frames_edited, bound_checked, max_latency);
+    $display("APB: %0d accesses, %0d refused with the core not ready or in reset, %0d table writes refused while busy",
+             apb_served, refusals, busy_refusals);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");
     $finish;
@@ -252,9 +257,9 @@ module ete_tb;
     apb_clk = 1'b0;
     #(3.1);
     forever begin
-      #(10.0);
+      #(apb_half_ns);
       apb_clk = 1'b1;
-      #(10.0 + apb_shift_ns);
+      #(apb_half_ns + apb_shift_ns);
       apb_shift_ns = 0.0;
       apb_clk = 1'b0;
     end
@@ -722,9 +727,14 @@ module ete_tb;
                                 (write && table_register && busy_possible));
     if (must_error && !result.slverr) fail($sformatf("%s: no apb_pslverr although the core was not ready", what));
     if (!must_error && !may_error && result.slverr) fail($sformatf("%s: unexpected apb_pslverr", what));
+    if (result.slverr) begin
+      if (write && table_register && busy_possible && !must_error) busy_refusals++;
+      else refusals++;
+    end
 
-    // Access time
-    if (core_target && !result.slverr && !result.resets_met && kind != 3) begin
+    // Access time, at the stated APB clock
+    if (apb_half_ns != 10.0) kind = kind + 4;
+    if (core_target && !result.slverr && !result.resets_met && kind < 3) begin
       int low = (kind == 1) ? 4 : 6;
       int high = (kind == 1) ? 7 : 10;
       if (result.start_apb + 2 - last_core_access_end <= 4) high += 4;
@@ -736,7 +746,7 @@ module ete_tb;
       end
     end
     if (kind == 0) begin
-      int high = result.after_apb_reset ? 4 : 2;
+      int high = (result.after_apb_reset) ? 4 : 2;
       if (result.cycles < access_low[0]) access_low[0] = result.cycles;
       if (result.cycles > access_high[0]) access_high[0] = result.cycles;
       if (result.cycles < 2 || result.cycles > high) begin
@@ -813,10 +823,11 @@ module ete_tb;
   int           apb_posted;
   int           apb_served;
 
+  // Nothing is served at time zero, before the run control has set the counts
   always begin
     apb_request_t request;
     apb_result_t  result;
-    wait (apb_posted != apb_served);
+    wait (apb_posted != apb_served && $realtime > 0.0);
     request = apb_requests.pop_front();
     apb_access(request.write, request.address, request.wdata, result);
     if (request.check) apb_check(request.write, request.address, request.wdata, result);
@@ -1072,8 +1083,11 @@ module ete_tb;
     core_cycle = 0;
     apb_cycle = 0;
     apb_shift_ns = 0.0;
+    apb_half_ns = 10.0;
     apb_posted = 0;
     apb_served = 0;
+    refusals = 0;
+    busy_refusals = 0;
     core_reset_events = 0;
     core_released = 1'b0;
     core_release_cycle = 0;

@@ -697,6 +697,28 @@
       apb_read(ADDR_TBL_CMD, value);
     end
 
+    // Same with a fast APB clock, which can reach the core while busy is still set; access times are not checked
+    vlan_write(12'd1, 32'hFFFF_FFFF, 32'd0);
+    for (int s = 0; s < SLICES; s++) begin
+      slice_write(s, 'h08, 32'd1);
+      slice_write(s, 'h09, 32'd1);
+    end
+    apb_half_ns = 2.0;
+    start_feed(PROFILE_WORKLOAD);
+    for (int k = 0; k < 24; k++) begin
+      apb_write(ADDR_TBL_ADDR, 32'(300 + k));
+      apb_write(ADDR_TBL_CMD, (k % 2 == 0) ? 32'h0000_0101 : 32'h0000_0001);
+      apb_write(ADDR_TBL_ADDR, 32'(400 + k));
+      apb_write(ADDR_TBL_HI, 32'(k));
+      apb_read(ADDR_TBL_ADDR, value);
+      apb_read(ADDR_TBL_HI, value);
+      wait_table();
+    end
+    stop_feed();
+    drain();
+    apb_half_ns = 10.0;
+    note($sformatf("%0d table register writes refused while busy", busy_refusals));
+
     // Counter reads that meet increments
     vlan_write(12'd1, 32'h0000_00FF, 32'd0);
     xlate_write(0, ete_model::make_entry(5'd0, 12'd1, ACTION_PUSH, 1, 1'b0, 16'h0005, 16'h0000));
@@ -748,13 +770,17 @@
 
   // Core reset at each point of a register write; the register is at its reset value afterwards
   task automatic core_reset_sweep(int steps);
+    int refused = 0;
+    int completed = 0;
+    int earlier = 0;
     for (int k = 0; k < steps; k++) begin
       apb_result_t result;
       logic [15:0] address = (k % 2 == 0) ? slice_address(k % 4, 'h08 + k % 8) : ADDR_TBL_LO;
       logic [31:0] value = 32'h0000_0F00 | 32'(k);
       logic [31:0] seen;
+      bit          write = k % 3 != 2;
       fork
-        apb_call(1'b1, address, value, 1'b1, result);
+        apb_call(write, address, value, 1'b1, result);
         begin
           @(posedge apb_psel);
           #(core_period_ns * 0.9 * real'(k));
@@ -764,9 +790,15 @@
           core_rst_n = 1'b1;
         end
       join
+      if (result.slverr) refused++;
+      else if (result.resets_met) completed++;
+      else earlier++;
       wait_ready();
       apb_read(address, seen);
     end
+    note($sformatf("core reset across an access: %0d refused, %0d completed while it met the reset, %0d done before it",
+                   refused, completed, earlier));
+    if (refused == 0 || earlier == 0) fail("the core reset sweep did not reach both outcomes");
   endtask
 
   task automatic test_reset_core();
@@ -796,6 +828,8 @@
 
   // APB reset at each point of a register write; the write is done completely or not at all
   task automatic apb_reset_sweep(int steps);
+    int kept = 0;
+    int taken = 0;
     for (int k = 0; k < steps; k++) begin
       apb_result_t result;
       int          kind = k % 3;
@@ -836,6 +870,8 @@
         fail($sformatf("APB reset in a write to %04x left %08x, neither %08x nor %08x", address,
                        result.rdata, old_value, new_value));
       end
+      if (((result.rdata ^ new_value) & mask) == 0) taken++;
+      else kept++;
       if (kind == 0) model.slice_write(s, 'h0F, result.rdata);
       if (kind == 1) tbl_lo = result.rdata;
       if (kind == 2) begin
@@ -859,6 +895,8 @@
       end
       last_core_access_end = apb_cycle;
     end
+    note($sformatf("APB reset across a write: %0d writes taken, %0d not taken", taken, kept));
+    if (taken == 0 || kept == 0) fail("the APB reset sweep did not reach both outcomes");
   endtask
 
   task automatic test_reset_apb();
