@@ -19,10 +19,6 @@ package ete_model_pkg;
       err  = err_value;
     endfunction
 
-    function int length();
-      return data.size();
-    endfunction
-
     function int beats();
       return (data.size() + 15) / 16;
     endfunction

@@ -139,8 +139,8 @@ module ete_tb;
   expect_item  drive_expect  [SLICES];
   event_record drive_event   [SLICES];
   longint      drive_sop_cycle [SLICES];
-  bit          driver_hold   [SLICES];
   bit          abandon_on_reset;
+  int          tails_at_reset;
 
   // Monitors
   expect_item  expect_queue  [SLICES][$];
@@ -427,7 +427,7 @@ module ete_tb;
     beat.port = 5'(junk.next32());
     beat.err = junk.next32() % 2 == 1;
 
-    if (drive_item[s] == null && !driver_hold[s] && send_queue[s].size() > 0) begin
+    if (drive_item[s] == null && send_queue[s].size() > 0) begin
       drive_item[s] = send_queue[s].pop_front();
       drive_beat[s] = 0;
       drive_gap[s] = drive_item[s].gap_before(0);
@@ -759,10 +759,10 @@ module ete_tb;
     // Effect
     effect = !result.slverr && !result.resets_met;
     if (write && effect) begin
-      if (address == ADDR_TBL_ADDR) tbl_addr = wdata[11:0];
-      else if (address == ADDR_TBL_LO) tbl_lo = wdata;
-      else if (address == ADDR_TBL_HI) tbl_hi = wdata;
-      else if (address == ADDR_TBL_CMD) begin
+      if (address[15:2] == ADDR_TBL_ADDR[15:2]) tbl_addr = wdata[11:0];
+      else if (address[15:2] == ADDR_TBL_LO[15:2]) tbl_lo = wdata;
+      else if (address[15:2] == ADDR_TBL_HI[15:2]) tbl_hi = wdata;
+      else if (address[15:2] == ADDR_TBL_CMD[15:2]) begin
         tbl_cmd = {wdata[8], 6'd0, wdata[1:0]};
         tbl_busy_until = result.end_core + BUSY_CYCLES;
         if (wdata[1:0] == 2'd1) model.table_write(wdata[8], tbl_addr, {tbl_hi, tbl_lo});
@@ -806,7 +806,10 @@ module ete_tb;
       if (known && ((result.rdata ^ expected) & mask) != 0) begin
         fail($sformatf("%s: read %08x, expected %08x", what, result.rdata, expected & mask));
       end
-      if (address[15:2] == ADDR_STATUS[15:2] && result.rdata[0] && !result.resets_met) status_ready_seen = 1'b1;
+      if (address[15:2] == ADDR_STATUS[15:2] && result.rdata[0]) status_ready_seen = 1'b1;
+
+      // Busy seen clear: the operation ended before this read was taken
+      if (address[15:2] == ADDR_TBL_CMD[15:2] && !result.rdata[31] && busy_possible) tbl_busy_until = result.start_core;
     end
   endfunction
 
@@ -1096,6 +1099,7 @@ module ete_tb;
     apb_release_cycle = 0;
     status_ready_seen = 1'b0;
     abandon_on_reset = 1'b0;
+    tails_at_reset = 0;
     max_latency = 0;
     bound_checked = 0;
     frames_sent = 0;
@@ -1125,7 +1129,6 @@ module ete_tb;
       drive_expect[s] = null;
       drive_event[s] = null;
       drive_sop_cycle[s] = 0;
-      driver_hold[s] = 1'b0;
       watch_item[s] = null;
       watch_beat[s] = 0;
       watch_skip[s] = 1'b0;

@@ -759,6 +759,7 @@
     core_rst_n = 1'b0;
     feed_stop = 1'b1;
     for (int s = 0; s < SLICES; s++) begin
+      if (!abandon && drive_item[s] != null && drive_beat[s] > 0) tails_at_reset++;
       send_queue[s].delete();
       send(s, plain_frame(8 * s + 4 + rng.range(0, 3), rng.range(12, 90)), "first after reset");
     end
@@ -821,6 +822,8 @@
     stop_feed();
     drain();
     check_counters();
+    note($sformatf("%0d frame tails offered after a core reset", tails_at_reset));
+    if (tails_at_reset == 0) fail("no core reset met a frame in progress");
 
     for (int s = 0; s < SLICES; s++) ready_percent[s] = 100;
     core_reset_sweep(36);
