@@ -99,9 +99,10 @@ module ete_slice_regs (
     logic        register_clock;
     logic [31:0] register_q;
 
+    // The gate stays open in reset, so that a reset without an edge, as at power-on, still loads the reset value
     ete_clock_gate u_gate (
       .clk     (clk),
-      .en      (register_access && write && selected[r]),
+      .en      ((register_access && write && selected[r]) || !rst_n),
       .test_en (scan_en),
       .gclk    (register_clock)
     );
