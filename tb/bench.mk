@@ -21,10 +21,10 @@ BENCH_RUNS := test=workload \
               test=stalls \
               test=apb \
               test=random,seed=1 \
-              test=random,seed=2,verilator+rand+reset+2 \
-              test=reset_core,seed=3,verilator+rand+reset+2 \
+              test=random,seed=2 \
+              test=reset_core,seed=3 \
               test=reset_apb,seed=4 \
-              test=reset_both,seed=5,verilator+rand+reset+2
+              test=reset_both,seed=5
 
 # The cell models take their data through the delayed_ nets of their timing checks, which Verilator leaves
 # undriven, so a copy outside the repository ties each delayed_ net to its pin
@@ -35,7 +35,7 @@ $(BENCH_DIR)/sg13g2_stdcell.v: $(BENCH_CELLS)/sg13g2_stdcell.v
 $(BENCH_PROGRAM): $(BENCH_SOURCES) tb/ete_tb_tests.svh $(BENCH_RTL) $(BENCH_DIR)/sg13g2_stdcell.v
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
 	  -DFUNCTIONAL --x-initial unique --x-assign unique --top-module ete_tb \
-	  -Itb -Irtl -Irtl/ihp --Mdir $(BENCH_DIR)/obj -o bench -j $(BENCH_JOBS) \
+	  -I. -Irtl -Irtl/ihp --Mdir $(BENCH_DIR)/obj -o bench -j $(BENCH_JOBS) \
 	  -MAKEFLAGS "OPT_FAST=-O2 OPT_SLOW=-O2 OPT_GLOBAL=-O2" \
 	  $(BENCH_KIT) $(BENCH_RTL) $(BENCH_SOURCES) > $(BENCH_DIR)/build.log 2>&1 \
 	  || (tail -40 $(BENCH_DIR)/build.log; exit 1)

@@ -358,7 +358,9 @@ module ete_tb;
     end
     frame = item.frame;
 
-    if (!core_rst_n || !core_released || edges_since_release() <= CLEAR_CYCLES) begin
+    if (!checking) begin
+      // Before the first reset nothing is expected
+    end else if (!core_rst_n || !core_released || edges_since_release() <= CLEAR_CYCLES) begin
       fail($sformatf("slice %0d: bm beat taken while the core is in reset or clearing", s));
     end else if (beat == 0) begin
       ete_result   result = model.process(frame);
@@ -1067,7 +1069,7 @@ module ete_tb;
   //--------------------------------------------------------------------------------------------------------------
   // Tests
 
-  `include "ete_tb_tests.svh"
+  `include "tb/ete_tb_tests.svh"
 
   //--------------------------------------------------------------------------------------------------------------
   // Run control

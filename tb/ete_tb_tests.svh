@@ -975,13 +975,18 @@
   endtask
 
   task automatic test_reset_both();
-    // Random start: clocks run with no reset, nothing is judged
+    // Arbitrary start: frames stream into the design before its first reset, and nothing is judged until then;
+    // both resets are then asserted together at their minimum length
     core_rst_n = 1'b1;
     apb_rst_n = 1'b1;
-    wait_core(20);
+    for (int s = 0; s < SLICES; s++) ready_percent[s] = 70;
+    start_feed(PROFILE_MIXED);
+    wait_core(300);
+    feed_stop = 1'b1;
     #(2.0);
     core_rst_n = 1'b0;
     apb_rst_n = 1'b0;
+    for (int s = 0; s < SLICES; s++) send_queue[s].delete();
     wait_core(2);
     checking = 1'b1;
     wait_core(2);
@@ -990,6 +995,7 @@
     wait_apb(1);
     apb_rst_n = 1'b1;
     wait_ready();
+    drain();
 
     for (int order = 0; order < 4; order++) begin
       mixed_config();
