@@ -1123,7 +1123,11 @@ module ete_tb;
       access_low[k] = 1000;
       access_high[k] = 0;
     end
+    feed_profile = 0;
+    feed_stop = 1'b1;
+    value_sink = '0;
     for (int s = 0; s < SLICES; s++) begin
+      feed_count[s] = 0;
       drive_item[s] = null;
       drive_beat[s] = 0;
       drive_gap[s] = 0;

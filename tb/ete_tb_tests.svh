@@ -104,13 +104,29 @@
     end
   endfunction
 
-  // VLAN 1 with every port; per slice PUSH 2, POP 1, SWAP 2 with the C-tag, and a miss
+  // VLAN 1 with every port; per slice PUSH 2, POP 1, SWAP 2 with the C-tag, and a miss. Entries and VLANs that
+  // no frame uses fill an even index of way 0 and words of the odd banks, for the clear after a core reset.
   task automatic mixed_config();
     vlan_write(12'd1, 32'hFFFF_FFFF, 32'd0);
+    vlan_write(12'd6, 32'h5A5A_5A5A, 32'h0F0F_0F0F);
+    vlan_write(12'd2053, 32'hFFFF_0000, 32'h00FF_00FF);
     for (int s = 0; s < SLICES; s++) begin
       xlate_write(0, ete_model::make_entry(5'(8 * s), 12'd1, ACTION_PUSH, 2, 1'b0, 16'hA064, 16'h2005));
       xlate_write(1, ete_model::make_entry(5'(8 * s + 1), 12'd1, ACTION_POP, 1, 1'b0, 16'h0000, 16'h0000));
       xlate_write(0, ete_model::make_entry(5'(8 * s + 2), 12'd1, ACTION_SWAP, 2, 1'b1, 16'h3123, 16'h4456));
+      xlate_write(0, ete_model::make_entry(5'(8 * s + 3), 12'd2, ACTION_POP, 2, 1'b1, 16'h0001, 16'h0002));
+    end
+  endtask
+
+  // After a core reset every table word reads as zero
+  task automatic check_tables_clear();
+    logic [63:0] entry;
+    table_read(1'b1, 12'd1, entry);
+    table_read(1'b1, 12'd6, entry);
+    table_read(1'b1, 12'd2053, entry);
+    for (int s = 0; s < SLICES; s++) begin
+      table_read(1'b0, xlate_address(5'(8 * s + 3), 12'd2, 0), entry);
+      table_read(1'b0, xlate_address(5'(8 * s + 1), 12'd1, 1), entry);
     end
   endtask
 
@@ -467,6 +483,22 @@
     check_counters();
   endtask
 
+  // Output frames first to last, after the given first one, start a fixed number of cycles apart
+  function automatic void check_line_rate(int s, int first, int last, int spacing);
+    if (out_sop_cycles[s].size() <= last) begin
+      fail($sformatf("slice %0d: only %0d frames for the line-rate check", s, out_sop_cycles[s].size()));
+      return;
+    end
+    for (int n = first; n < last; n++) begin
+      longint step = out_sop_cycles[s][n + 1] - out_sop_cycles[s][n];
+      if (step != spacing) begin
+        fail($sformatf("slice %0d: frames %0d and %0d start %0d cycles apart, not %0d (below line rate)", s, n,
+                       n + 1, step, spacing));
+        return;
+      end
+    end
+  endfunction
+
   //--------------------------------------------------------------------------------------------------------------
   // mac_ready stalls, then five 48-byte frames and a run of 60-byte frames
 
@@ -497,13 +529,23 @@
     note($sformatf("%0d frames checked for latency during the stalls", checked_before));
     if (checked_before < 100) fail("too few frames after the stalls were checked for latency");
 
-    // Five 48-byte frames, then 60-byte frames, no push
+    // Five 48-byte frames, then 60-byte frames, no push, at one beat per cycle
     require_long_bound = 1'b1;
     for (int s = 0; s < SLICES; s++) begin
+      out_sop_cycles[s].delete();
       for (int n = 0; n < 5; n++) send(s, plain_frame(8 * s + 3, 48), "48 bytes");
       for (int n = 0; n < 40; n++) send(s, plain_frame(8 * s + 3, 60), "60 bytes after 48");
     end
     drain();
+    for (int s = 0; s < SLICES; s++) check_line_rate(s, 10, 44, 4);
+
+    // 72-byte frames with PUSH 2 keep their five beats, so they too leave at one beat per cycle
+    for (int s = 0; s < SLICES; s++) begin
+      out_sop_cycles[s].delete();
+      for (int n = 0; n < 40; n++) send(s, plain_frame(8 * s, 72), "72 bytes, PUSH 2");
+    end
+    drain();
+    for (int s = 0; s < SLICES; s++) check_line_rate(s, 5, 39, 5);
     require_long_bound = 1'b0;
     check_counters(0, 3);
     check_counters(8, 11);
@@ -714,6 +756,11 @@
       apb_read(ADDR_TBL_HI, value);
       wait_table();
     end
+    for (int k = 0; k < 8; k++) begin
+      logic [63:0] entry;
+      table_read(1'b1, (k % 2 == 0) ? 12'd77 : 12'd4095, entry);
+      table_read(1'b0, xlate_address(5'd9, 12'd77, 0), entry);
+    end
     stop_feed();
     drain();
     apb_half_ns = 10.0;
@@ -814,6 +861,7 @@
       apb_expect_error(1'b0, ADDR_TBL_ADDR, 32'd0);
       wait_ready();
       apb_read(slice_address(round % 4, 'h00), value_sink);
+      if (round < 2) check_tables_clear();
       drain();
       check_counters(8 * (round % 4), 8 * (round % 4) + 7);
       mixed_config();
@@ -965,11 +1013,7 @@
     apb_read(ADDR_TBL_HI, value_sink);
     apb_read(ADDR_TBL_CMD, value_sink);
     for (int r = 0; r < 'h20; r++) apb_read(slice_address(order % 4, r), value_sink);
-    begin
-      logic [63:0] entry;
-      table_read(1'b1, 12'd1, entry);
-      table_read(1'b0, xlate_address(5'd0, 12'd1, 0), entry);
-    end
+    check_tables_clear();
     drain();
     for (int s = 0; s < SLICES; s++) check_counters(8 * s, 8 * s + 5);
   endtask
