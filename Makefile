@@ -13,7 +13,10 @@ TOP_RTL ?= $(call design_files,ete_top)
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile
 ORFS_slice = $(ORFS) DESIGN_CONFIG=flow/ete_slice/config.mk WORK_HOME=build/ete_slice ETE_SLICE_FILES="$(SLICE_RTL)" \
   $(if $(SLICE_WIDTH),SLICE_WIDTH=$(SLICE_WIDTH)) $(if $(SLICE_HEIGHT),SLICE_HEIGHT=$(SLICE_HEIGHT))
-ORFS_top = $(ORFS) DESIGN_CONFIG=flow/ete_top/config.mk WORK_HOME=build/ete_top ETE_TOP_FILES="$(TOP_RTL)" \
+# The top reads the slice as its Liberty view. With ete_slice.sv among the sources, slang keeps the slice's
+# parameters on the black box, which the view lacks, so that file stays out.
+ORFS_top = $(ORFS) DESIGN_CONFIG=flow/ete_top/config.mk WORK_HOME=build/ete_top \
+  ETE_TOP_FILES="$(filter-out %/ete_slice.sv,$(TOP_RTL))" \
   SLICE_VIEWS=build/ete_slice/views
 SLICE_RESULTS = build/ete_slice/results/ihp-sg13g2/ete_slice/base
 TOP_RESULTS = build/ete_top/results/ihp-sg13g2/ete_top/base

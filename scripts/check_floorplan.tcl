@@ -24,6 +24,16 @@ set die [$block getDieArea]
 set core [$block getCoreArea]
 
 # Utilization
+# A hardened block counts with the cells and macros of its own placed database (block_areas in the targets),
+# not with its outline.
+set content [dict create]
+if {[info exists block_areas]} {
+  foreach {name file} $block_areas {
+    set channel [open $file]
+    dict set content $name [string trim [read $channel]]
+    close $channel
+  }
+}
 set cell_area 0.0
 set macro_list {}
 foreach inst [$block getInsts] {
@@ -31,10 +41,19 @@ foreach inst [$block getInsts] {
   if {[$master isFiller]} {
     continue
   }
-  set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[dict exists $content [$master getName]]} {
+    set cell_area [expr {$cell_area + [dict get $content [$master getName]]}]
+  } else {
+    set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  }
   if {[$master isBlock]} {
     lappend macro_list $inst
   }
+}
+if {[info exists ::env(REPORTS_DIR)]} {
+  set channel [open $::env(REPORTS_DIR)/placed_cell_area.txt w]
+  puts $channel [format %.1f $cell_area]
+  close $channel
 }
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set utilization_now [expr {$cell_area / $core_area}]
@@ -198,6 +217,9 @@ foreach inst [$block getInsts] {
     }
   }
 }
+if {[info exists ::env(STRAP_PITCH)] && $::env(STRAP_PITCH) != $strap_pitch} {
+  fail supplies "STRAP_PITCH is $::env(STRAP_PITCH) um, target $strap_pitch um"
+}
 set half_pitch [expr {$strap_pitch / 2.0}]
 foreach name {VDD VSS} {
   set net [$block findNet $name]
@@ -227,8 +249,47 @@ foreach name {VDD VSS} {
       }
     }
   }
-  if {[llength [lsort -unique $phases]] > 1} {
+  if {![dict size $content] && [llength [lsort -unique $phases]] > 1} {
     fail supplies "$name straps on $supply_pin_layer are off a common $strap_pitch um pitch: phases [lsort -unique $phases]"
+  }
+}
+
+# Hardened blocks: each of their supply straps lies exactly under one of this level's
+foreach inst $macro_list {
+  if {![dict exists $content [[$inst getMaster] getName]]} {
+    continue
+  }
+  lassign [$inst getLocation] origin_x origin_y
+  foreach name {VDD VSS} {
+    set covers {}
+    foreach swire [[$block findNet $name] getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia] && [[$box getTechLayer] getName] eq $supply_pin_layer} {
+          lappend covers [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
+        }
+      }
+    }
+    foreach mpin [[[$inst getMaster] findMTerm $name] getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[[$box getTechLayer] getName] ne $supply_pin_layer} {
+          continue
+        }
+        set left [expr {$origin_x + [$box xMin]}]
+        set right [expr {$origin_x + [$box xMax]}]
+        set found 0
+        foreach cover $covers {
+          lassign $cover cover_left cover_right cover_bottom cover_top
+          if {$cover_left == $left && $cover_right == $right &&
+              $cover_bottom <= $origin_y + [$box yMin] && $cover_top >= $origin_y + [$box yMax]} {
+            set found 1
+            break
+          }
+        }
+        if {!$found} {
+          fail supplies "[$inst getName] $name strap at x [um $left] has no $supply_pin_layer strap exactly over it"
+        }
+      }
+    }
   }
 }
 

@@ -5,6 +5,9 @@ options = pya.LoadLayoutOptions()
 config = options.lefdef_config
 config.lef_files = lefs.split()
 config.produce_cell_outlines = True
+config.produce_labels = False
+config.produce_pin_names = False
+config.produce_lef_labels = False
 config.read_lef_with_def = True
 options.lefdef_config = config
 
@@ -13,6 +16,9 @@ view.load_layout(def_path if "def_path" in globals() else globals()["def"], opti
 view.max_hier()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
+view.set_config("text-visible", "false")
+view.set_config("cell-box-text-transform", "false")
+view.set_config("cell-box-visible", "false")
 view.zoom_fit()
 width = int(globals().get("width", "1200"))
 box = view.box()

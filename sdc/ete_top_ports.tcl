@@ -32,11 +32,16 @@ output_budget $apb 10.0 [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
 
 # Scan
 # Chains 0 to 19 shift on core_clk and chain 20 on apb_clk. The tester's share is 20% of the period.
+set apb_chain 20
+set core_chains {}
+for {set chain 0} {$chain < $apb_chain} {incr chain} {
+  lappend core_chains $chain
+}
 input_budget $core $scan_budget [get_ports {scan_en scan_mode}]
-input_budget $core $scan_budget [get_ports -regexp {scan_in\[(1?[0-9])\]}]
-output_budget $core $scan_budget [get_ports -regexp {scan_out\[(1?[0-9])\]}]
-input_budget $apb $scan_budget [get_ports {scan_in[20]}]
-output_budget $apb $scan_budget [get_ports {scan_out[20]}]
+input_budget $core $scan_budget [get_ports [lmap chain $core_chains {string cat scan_in \[ $chain \]}]]
+output_budget $core $scan_budget [get_ports [lmap chain $core_chains {string cat scan_out \[ $chain \]}]]
+input_budget $apb $scan_budget [get_ports "scan_in\[$apb_chain\]"]
+output_budget $apb $scan_budget [get_ports "scan_out\[$apb_chain\]"]
 
 # Asynchronous resets
 # core_rst_n and apb_rst_n assert at their reset synchronizers without a clock. The bound keeps the assertion

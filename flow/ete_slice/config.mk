@@ -36,9 +36,10 @@ export ABC_CLOCK_PERIOD_IN_PS = 8695
 export REMOVE_ABC_BUFFERS = 1
 
 # Floorplan
-# The outline follows the first placed cell area at 53% utilization; the width keeps 1110 um between slice
-# origins at the top, fifteen TopMetal1 strap pitches of 74 um.
-export SLICE_WIDTH ?= 1070.4
+# The outline follows the first placed cell area. Slice origins at the top stand 1113.6 um apart, fifteen
+# TopMetal1 strap pitches of 74.24 um and a whole number of 0.48 um sites, so that every slice's straps
+# meet the top's at the same phase; the width leaves a 39.36 um channel.
+export SLICE_WIDTH ?= 1074.24
 export SLICE_HEIGHT ?= 1240.0
 export CORE_SPACE = 10.0
 export DIE_AREA = 0 0 $(SLICE_WIDTH) $(SLICE_HEIGHT)
@@ -53,8 +54,8 @@ export MACRO_PLACE_HALO = 10 10
 export TAPCELL_TCL = $(COMMON_DIR)/tapcell.tcl
 export PARSER_BAND = 60.0
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
-export STRAP_PITCH = 74.0
-export STRAP_OFFSET = 37.0
+export STRAP_PITCH = 74.24
+export STRAP_OFFSET = 37.12
 
 # Scan
 export SCAN_CHAINS = core_clk {0 1 2 3}

@@ -17,7 +17,7 @@ set pin_sides {
 set top_layer TopMetal1
 set forbidden_layers {TopMetal2}
 set supply_pin_layer TopMetal1
-set strap_pitch 74.0
+set strap_pitch 74.24
 
 # Scan: four chains on core_clk, each within 5% of the mean length
 set chains {core_clk 4}

@@ -38,13 +38,13 @@ export ABC_CLOCK_PERIOD_IN_PS = 8695
 export REMOVE_ABC_BUFFERS = 1
 
 # Floorplan
-# The strip is derived in the floorplan document: the top block at the west, four slices 39.6 um apart at the
-# east, flush with the east and south core edges, and the spine above them.
+# The strip is derived in the floorplan document: the top block at the west, four slices at the
+# east, 39.36 um apart on the 0.48 um site grid, and the spine above them.
 export TOP_WIDTH ?= 6200.0
 export TOP_HEIGHT ?= 1380.0
-export SLICE_WIDTH ?= 1070.4
+export SLICE_WIDTH ?= 1074.24
 export SLICE_HEIGHT ?= 1240.0
-export SLICE_CHANNEL = 39.6
+export SLICE_CHANNEL = 39.36
 export CORE_SPACE = 10.0
 export DIE_AREA = 0 0 $(TOP_WIDTH) $(TOP_HEIGHT)
 export CORE_AREA = $(CORE_SPACE) $(CORE_SPACE) \
@@ -60,7 +60,7 @@ export BANK_COLUMN_GAP = 40.0
 export TAPCELL_TCL = $(COMMON_DIR)/tapcell.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL = $(FLOW_DIR)/slice_straps.tcl
-export STRAP_PITCH = 74.0
+export STRAP_PITCH = 74.24
 
 # Scan: chains 16 to 19 on core_clk, 20 on apb_clk; 0 to 15 are the slices' own
 export SCAN_CHAINS = core_clk {16 17 18 19} apb_clk {20}

@@ -1,7 +1,8 @@
 # ete_top floorplan and scan targets
 
-# Cells and macros over the core, slices included: 53% planned
+# Cells and macros over the core, with each slice's own placed area: 53% planned
 set utilization {0.48 0.60}
+set block_areas {ete_slice build/ete_slice/reports/ihp-sg13g2/ete_slice/base/placed_cell_area.txt}
 
 # Membership banks in name order: columns of four, rows mirrored in pairs; slices upright
 set macros {
@@ -21,7 +22,7 @@ set pin_sides {
 set top_layer TopMetal1
 set forbidden_layers {TopMetal2}
 set supply_pin_layer TopMetal1
-set strap_pitch 74.0
+set strap_pitch 74.24
 
 # Scan: the top's own chains, four on core_clk and one on apb_clk
 set chains {core_clk 4 apb_clk 1}

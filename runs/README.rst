@@ -1,0 +1,22 @@
+Runs
+====
+
+Every run that reached a stage is a row of ``runs.csv``. Slack is at the slow corner (1.08 V, 125 C)
+with 5% OCV, 260 ps setup and 50 ps hold uncertainty, in functional mode, with placement parasitics
+and ideal clocks. Hold before the clock tree is reported but not repaired, so its figure is no target
+yet. Overflow and DRC stay empty until global and detailed routing run.
+
+The records below explain the runs that changed the flow.
+
+=====================================  =====================================================
+Record                                 Decision
+=====================================  =====================================================
+``slice-01-grid-hang.rst``             the grid scripts define grids only; ORFS runs pdngen
+``slice-02-sram-capacitance.rst``      a run-time copy of the SRAM Liberty with its read-data
+                                       capacitance limit in the right unit
+``slice-03-placement-repair.rst``      setup repair at placement, before the placed figures
+``top-01-strap-phase.rst``             slice pitch of 1113.6 um on a 74.24 um strap pitch
+=====================================  =====================================================
+
+``ete_slice_place.png`` shows the placed slice: the translation macros stacked at the north-west, the
+frame input band along the north edge east of them, and the frame output at the south edge.
