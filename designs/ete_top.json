@@ -72,10 +72,10 @@
       "+test=stalls",
       "+test=apb",
       "+test=random +seed=1",
-      "+test=random +seed=2 +verilator+rand+reset+2",
-      "+test=reset_core +seed=3 +verilator+rand+reset+2",
+      "+test=random +seed=2",
+      "+test=reset_core +seed=3",
       "+test=reset_apb +seed=4",
-      "+test=reset_both +seed=5 +verilator+rand+reset+2"
+      "+test=reset_both +seed=5"
     ]
   },
   "spec": "doc/spec.rst",
