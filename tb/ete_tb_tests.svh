@@ -784,7 +784,8 @@
     drain();
     check_counters(0, 1);
 
-    // Core reset: an access in its first cycles is refused, registers return to reset values
+    // Core reset: an access in its first cycles is refused, registers and tables return to reset values
+    mixed_config();
     pulse_core_reset(4);
     apb_expect_error(1'b1, ADDR_TBL_LO, 32'h1357_9BDF);
     apb_expect_error(1'b0, slice_address(0, 'h00), 32'd0);
@@ -792,6 +793,7 @@
     apb_read(ADDR_TBL_LO, value);
     apb_read(slice_address(0, 'h00), value);
     apb_read(slice_address(3, 'h09), value);
+    check_tables_clear();
     check_counters(0, 1);
   endtask
 
