@@ -16,7 +16,13 @@ Record                                 Decision
                                        capacitance limit in the right unit
 ``slice-03-placement-repair.rst``      setup repair at placement, before the placed figures
 ``top-01-strap-phase.rst``             slice pitch of 1113.6 um on a 74.24 um strap pitch
+``top-02-first-placement.rst``         the counter increment binds at the top
 =====================================  =====================================================
 
-``ete_slice_place.png`` shows the placed slice: the translation macros stacked at the north-west, the
+Runs marked stand-in used a throwaway netlist with the real ports and macros, built outside the
+repository, to bring up the flow before the RTL was committed; their figures say nothing of the design.
+
+``ete_top_place.png`` shows the placed top: the membership banks in two columns at the west, with the
+APB slave and registers in the band between the pairs, the spine along the north edge and the four
+slice abstracts under it. ``ete_slice_place.png`` shows the placed slice: the translation macros stacked at the north-west, the
 frame input band along the north edge east of them, and the frame output at the south edge.

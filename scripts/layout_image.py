@@ -1,9 +1,11 @@
 # Picture of a placed design: klayout -zz -r scripts/layout_image.py -rd def=X.def -rd png=X.png -rd lefs="a.lef b.lef"
+import os
+
 import pya
 
 options = pya.LoadLayoutOptions()
 config = options.lefdef_config
-config.lef_files = lefs.split()
+config.lef_files = [os.path.abspath(name) for name in lefs.split()]
 config.produce_cell_outlines = True
 config.produce_labels = False
 config.produce_pin_names = False
@@ -21,6 +23,6 @@ view.set_config("cell-box-text-transform", "false")
 view.set_config("cell-box-visible", "false")
 view.zoom_fit()
 width = int(globals().get("width", "1200"))
-box = view.box()
+box = view.cellview(0).cell.dbbox()
 height = max(200, int(width * box.height() / max(box.width(), 1)))
 view.save_image(png, width, height)
