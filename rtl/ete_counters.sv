@@ -29,9 +29,21 @@ module ete_counters (
     logic [3:0]  index;
     logic [31:0] next;
 
-    assign increment = evt_valid[s] & (evt_discard[s] | evt_edit[s]) & core_ready;
-    assign index     = {evt_port[s], evt_edit[s]};
-    assign next      = count[16*s + int'(index)] + 32'd1;
+    // The events are registered again beside the counters, because the spine register that
+    // feeds them can lie up to 4.5 mm away and the select and add need most of the cycle.
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        increment <= 1'b0;
+      end else begin
+        increment <= evt_valid[s] & (evt_discard[s] | evt_edit[s]) & core_ready;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      index <= {evt_port[s], evt_edit[s]};
+    end
+
+    assign next = count[16*s + int'(index)] + 32'd1;
 
     for (genvar k = 0; k < 16; k++) begin : g_counter
       logic        load;
