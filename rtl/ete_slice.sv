@@ -1,6 +1,6 @@
 // Slice of the egress VLAN tag editor, serving eight egress ports
 module ete_slice #(
-  parameter int OUT_FIFO_DEPTH = 4
+  parameter int OUT_FIFO_DEPTH = 2
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,
