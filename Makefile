@@ -93,9 +93,20 @@ build/ete_slice/stamps/views.done: build/ete_slice/stamps/views.inputs build/ete
 check-floorplan-bad:
 	tests/cases/floorplan_bad/run.sh
 
-# Continuous integration: the slice through global placement, then sign-off's early checks on it
-.PHONY: ci ci-flow ci-early
-ci: ci-flow ci-early
+# Continuous integration (README): the function checks of both levels, the slice through global placement
+# with its floorplan check, and sign-off's early checks on the placed slice and the synthesized top
+SIGNOFF_JOBS ?= 6
+.PHONY: ci ci-function ci-flow ci-early
+ci:
+	scripts/ci.sh
+
+ci-function:
+	signoff lock
+	signoff run signoff/ete_slice.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/ci/ete_slice-function
+	signoff run signoff/ete_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/ci/ete_top-function
+
 ci-flow: slice-check slice-timing check-floorplan-bad
-ci-early: slice-place
-	signoff run signoff/ete_slice.toml --early $(SLICE_RESULTS)/3_place.odb
+
+ci-early: slice-place top-synth
+	signoff run signoff/ete_slice.toml --early $(SLICE_RESULTS)/3_place.odb --out build/ci/ete_slice-early
+	signoff run signoff/ete_top.toml --early $(TOP_RESULTS)/1_2_yosys.v --out build/ci/ete_top-early

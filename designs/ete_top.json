@@ -81,7 +81,8 @@
   "spec": "doc/spec.rst",
   "model": "model/ete_model.sv",
   "macros": [
-    "RM_IHPSG13_1P_512x64_c2_bm_bist"
+    "RM_IHPSG13_1P_512x64_c2_bm_bist",
+    "ete_slice"
   ],
   "platform": "ihp-sg13g2",
   "flow": {

@@ -17,6 +17,54 @@ sdc = ["sdc/ete_slice_func.sdc"]
 name = "shift"
 sdc = ["sdc/ete_slice_shift.sdc"]
 
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 20.0
+
+# Frames: the top's budgets less 0.1 ns for the spine crossing
+[[timing.port]]
+name = "bm*"
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 3.6]
+
+[[timing.port]]
+name = "mac*"
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 3.6]
+
+# Spine: the top's registers take 5.5 ns of each cycle
+[[timing.port]]
+name = "core_rst_n"
+input_ns = [0.0, 5.5]
+
+[[timing.port]]
+name = "mbr*"
+input_ns = [0.0, 5.5]
+output_ns = [0.0, 5.5]
+
+[[timing.port]]
+name = "cfg*"
+input_ns = [0.0, 5.5]
+output_ns = [0.0, 5.5]
+
+[[timing.port]]
+name = "evt*"
+output_ns = [0.0, 5.5]
+
+# Scan: the top's 20% of the period plus 2.3 ns of top-level wire
+[[timing.port]]
+name = "scan*"
+modes = ["func"]
+input_ns = [0.0, 4.1]
+output_ns = [0.0, 4.1]
+
+[[timing.port]]
+name = "scan*"
+modes = ["shift"]
+input_ns = [0.0, 12.3]
+output_ns = [0.0, 12.3]
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -17,6 +17,43 @@ sdc = ["sdc/ete_top_func.sdc"]
 name = "shift"
 sdc = ["sdc/ete_top_shift.sdc"]
 
+[[macro]]
+name = "ete_slice"
+lef = "build/ete_slice/views/ete_slice.lef"
+lib = { slow = "build/ete_slice/views/ete_slice_slow.lib", typical = "build/ete_slice/views/ete_slice_typ.lib", fast = "build/ete_slice/views/ete_slice_fast.lib" }
+
+# Scan: 20% of the period for the tester
+[[timing.port]]
+name = "scan*"
+modes = ["func"]
+input_ns = [0.0, 1.8]
+output_ns = [0.0, 1.8]
+
+[[timing.port]]
+name = "scan*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+# Shift mode keeps the functional port budgets
+[[timing.port]]
+name = "bm*"
+modes = ["shift"]
+input_ns = [0.0, 3.9]
+output_ns = [0.0, 3.5]
+
+[[timing.port]]
+name = "mac*"
+modes = ["shift"]
+input_ns = [0.0, 3.9]
+output_ns = [0.0, 3.5]
+
+[[timing.port]]
+name = "apb_p*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
