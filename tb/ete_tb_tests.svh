@@ -722,6 +722,30 @@
     wait_table();
     apb_read(ADDR_TBL_LO, value);
 
+    // Walking-one indices and VIDs: every table address bit selects its own word
+    for (int s = 0; s < SLICES; s++) begin
+      for (int way = 0; way < 2; way++) begin
+        for (int b = -1; b < 9; b++) begin
+          logic [8:0]  index = (b < 0) ? 9'd0 : 9'(1 << b);
+          logic [63:0] entry = {1'b0, 5'(8 * s), 12'(index), 2'(way), 44'(rng.next64())};
+          table_write(1'b0, {2'(s), 1'(way), index}, entry);
+        end
+      end
+    end
+    for (int b = -1; b < 12; b++) vlan_write((b < 0) ? 12'd0 : 12'(1 << b), rng.next32(), rng.next32());
+    for (int s = 0; s < SLICES; s++) begin
+      for (int way = 0; way < 2; way++) begin
+        for (int b = -1; b < 9; b++) begin
+          logic [63:0] entry;
+          table_read(1'b0, {2'(s), 1'(way), (b < 0) ? 9'd0 : 9'(1 << b)}, entry);
+        end
+      end
+    end
+    for (int b = -1; b < 12; b++) begin
+      logic [63:0] entry;
+      table_read(1'b1, (b < 0) ? 12'd0 : 12'(1 << b), entry);
+    end
+
     // Table register writes while busy: refused without effect, or taken if busy has cleared
     for (int k = 0; k < 6; k++) begin
       apb_write(ADDR_TBL_ADDR, 32'(100 + k));
