@@ -158,6 +158,7 @@ module ete_tb;
 
   // Figures and statistics
   longint out_sop_cycles [SLICES][$];
+  real    out_sop_times  [SLICES][$];
   int     max_latency;
   int     bound_checked;
   int     frames_sent;
@@ -507,6 +508,7 @@ module ete_tb;
       watch_item[s] = expect_queue[s].pop_front();
       watch_beat[s] = 0;
       out_sop_cycles[s].push_back(core_cycle);
+      out_sop_times[s].push_back($realtime);
       frames_out++;
       expected = watch_item[s];
       latency = core_cycle - expected.accept_cycle;

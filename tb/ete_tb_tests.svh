@@ -148,7 +148,10 @@
     end
 
     require_all_bound = 1'b1;
-    for (int s = 0; s < SLICES; s++) out_sop_cycles[s].delete();
+    for (int s = 0; s < SLICES; s++) begin
+      out_sop_cycles[s].delete();
+      out_sop_times[s].delete();
+    end
     start_feed(PROFILE_WORKLOAD);
     wait_core(WORKLOAD_CYCLES);
     stop_feed();
@@ -170,8 +173,8 @@
       note($sformatf("slice %0d: %0d frames, %0.3f Mpps from frame %0d to %0d", s, count, rate, first, last));
       if (rate < lowest) lowest = rate;
       if (s == 0) begin
-        from_ns = real'(out_sop_cycles[s][first]) * core_period_ns;
-        to_ns = real'(out_sop_cycles[s][last]) * core_period_ns;
+        from_ns = out_sop_times[s][first];
+        to_ns = out_sop_times[s][last];
       end
     end
     $display("FIGURE slice_mpps %0.3f", lowest);
