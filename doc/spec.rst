@@ -107,20 +107,37 @@ Cycle   Unit             Work
 ======= ================ ========================================================================================
 
 The first output beat is at the ``mac`` pins in cycle 12 for a frame that keeps or grows its length, and in cycle 13
-for one that shrinks, because output beat 0 then needs bytes of input beat 1. The bound is 14.
+for one that shrinks, because output beat 0 then needs bytes of input beat 1. A frame that follows one which still owes
+an output beat (the extra beat of a push, or the tail of a shrinking frame) leaves one cycle later, so back-to-back
+60-byte frames with PUSH 2 leave at cycle 13. The bound is 14.
+
+The TPIDs of new tags are read from the slice's registers when the edit is built, in cycle 6, so a TPID write takes
+effect for every frame whose edit is built after the write.
 
 Lookups are issued one per frame, at most one in four cycles, with up to three in flight. Membership responses return
-in order because each slice has its own banks.
+in order because each slice has its own banks. A response that arrives with no request outstanding, as can happen
+when only the slice's reset pipeline has just acted, is ignored.
+
+A frame shorter than 12 bytes still has a lookup, a membership check and an event, but is never edited.
 
 Flow control
 ^^^^^^^^^^^^
 
 The slice holds the latency bound by lowering ``bm_ready`` before a frame whose first beat would otherwise wait. It
-counts the output backlog in cycles: beats still to leave from the hold buffer, the rewriter and the FIFO, plus one
-for every frame whose translation shows a push, from cycle 4 on. It accepts the first beat of a frame only when the
-next lookup slot is free in the following cycle and the backlog is small enough for the frame to leave in time.
-``bm_ready`` also falls when the hold buffer is full. Because the backlog includes the FIFO, a ``mac_ready`` stall
-lowers ``bm_ready`` until the stall's backlog has drained.
+keeps a backlog in cycles: the cycle in which the rewriter will be free (its loads, the wait for decisions and
+``mac_ready`` stalls), plus the beats stored in the FIFO, plus one possible extra beat for every frame from its first
+beat until its translation or its last beat rules the extra beat out, plus one for a tail that the rewriter still
+owes. The first beat of a frame is accepted only when
+
+- the backlog is at most 11 cycles,
+- no first beat was accepted in the two cycles before,
+- at most four frames are in the slice, and
+- the hold buffer and the input register hold at most 14 beats together.
+
+Other beats wait only for room in the hold buffer. Because the backlog includes the FIFO and the stalls, a
+``mac_ready`` stall lowers ``bm_ready`` until its backlog has drained, and a run of short frames, whose lookups are
+spaced four cycles apart, is slowed at the input rather than queued. Back-to-back 48-byte frames with PUSH 2 flow at
+about 4.35 cycles a frame.
 
 After a core reset the slice drops beats until the first ``sop`` (interface specification, Clocks and resets).
 
