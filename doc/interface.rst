@@ -186,7 +186,9 @@ Errors
 ^^^^^^
 
 An access to a core-domain register ends with ``apb_pslverr`` high and has no effect when the core is not ready at its
-start, or when the core's reset is seen while the access is waiting. A write to ``TBL_ADDR``, ``TBL_DATA_LO``,
+start, or when the core's reset is seen while the access is waiting. An access that the core has already carried out
+when its reset comes may instead complete normally. In the slice window (0x2000 to 0x23FF) an unused register reads 0
+with the timing of a slice register. A write to ``TBL_ADDR``, ``TBL_DATA_LO``,
 ``TBL_DATA_HI`` or ``TBL_CMD`` while ``TBL_CMD.busy`` is set ends with ``apb_pslverr`` and has no effect.
 
 Register map
@@ -297,7 +299,9 @@ Counter increment and a read of that counter        The read returns the value b
 Two slices' events for ports of the same counter    Cannot happen: each port belongs to one slice.
 Write to a table register while ``busy``            ``apb_pslverr``, no effect
 APB access while the core is in reset or clearing   ``apb_pslverr``, no effect
-Core reset while an access waits for the core       ``apb_pslverr``; the core's registers are at reset values after it
+Core reset while an access waits for the core       ``apb_pslverr``, or normal completion when the core finished the
+                                                    access before the APB side saw the reset; the core's registers
+                                                    are at reset values after it either way
 APB reset while an access waits for the core        The access is abandoned on the APB side; a write has taken effect
                                                     completely or not at all
 Frame on ``bm`` while the core is not ready         Not accepted (``bm_ready`` low)
