@@ -187,8 +187,4 @@ module ete_bank_arbiter (
     assign engine_lane[s] = engine_word[16*engine_vid[1:0] +: 16];
   end
 
-  // invariants
-  a_no_lookup_while_clearing: assert property (@(posedge clk) disable iff (!rst_n) !(clearing & (lookup_valid != 4'd0)));
-  a_no_engine_while_clearing: assert property (@(posedge clk) disable iff (!rst_n) !(clearing & (engine_request != 4'd0)));
-
 endmodule

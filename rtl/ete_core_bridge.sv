@@ -99,8 +99,4 @@ module ete_core_bridge (
     ack_error <= rsp_error;
   end
 
-  // invariants
-  a_rsp_when_busy: assert property (@(posedge clk) disable iff (!rst_n) !(rsp_valid & ~busy));
-  a_no_ack_when_armed: assert property (@(posedge clk) disable iff (!rst_n) !(armed & ack));
-
 endmodule

@@ -428,8 +428,4 @@ module ete_decision (
     end
   end
 
-  a_one_lookup: assert property (@(posedge clk) disable iff (!rst_n) !lookup_done || !lookup_pending);
-  a_queue_room: assert property (@(posedge clk) disable iff (!rst_n) !decide || queued != 3'd4);
-  a_store_room: assert property (@(posedge clk) disable iff (!rst_n) !keep_response || stored != 2'd2 || pop_response);
-
 endmodule

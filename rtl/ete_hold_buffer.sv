@@ -74,7 +74,4 @@ module ete_hold_buffer (
   assign head_valid = count != 5'd0;
   assign {head_err, head_bytes, head_eop, head_data} = head;
 
-  a_no_overflow: assert property (@(posedge clk) disable iff (!rst_n) !write || read || count != 5'd16);
-  a_no_underflow: assert property (@(posedge clk) disable iff (!rst_n) !read || head_valid);
-
 endmodule

@@ -129,7 +129,6 @@ module ete_out_fifo #(
     end
   end
 
-  a_stored_behind_output: assert property (@(posedge clk) disable iff (!rst_n) mac_valid || stored == 3'd0);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

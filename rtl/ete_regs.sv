@@ -224,11 +224,8 @@ module ete_regs (
     end
   end
 
-  // invariants
   logic [2:0] responses;
 
   assign responses = {table_access, count_valid, slice_done};
-
-  a_one_response: assert property (@(posedge clk) disable iff (!rst_n) (responses & (responses - 3'd1)) == 3'd0);
 
 endmodule

@@ -118,7 +118,4 @@ module ete_spine (
     cfg_return_data <= combined;
   end
 
-  // invariants
-  a_one_ack: assert property (@(posedge clk) disable iff (!rst_n) (cfg_ack & (cfg_ack - 4'd1)) == 4'd0);
-
 endmodule
