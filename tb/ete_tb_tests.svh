@@ -438,6 +438,18 @@
         end
       end
 
+      // Membership answer before beat 1 on every port, tagged and untagged members and a non-member
+      for (int i = 0; i < 8; i++) begin
+        for (int n = 0; n < 4; n++) begin
+          int          gaps[4] = '{2, 4, 7, 12};
+          logic [31:0] stack[$];
+          stack.push_back(make_tag(pick_tpid(s), 12'(30 + i), 4'(rng.next32())));
+          if (n % 2 == 1) stack.push_back(make_tag(pick_tpid(s), 12'(rng.next32()), 4'(rng.next32())));
+          send(s, build_frame(8 * s + i, 40 + 9 * n, stack), $sformatf("port %0d, gap %0d before beat 1", i, gaps[n]),
+               0, gaps[n]);
+        end
+      end
+
       // Frames of 1 to 20 bytes on every port, with and without tags
       for (int length = 1; length <= 20; length++) begin
         for (int tags = 0; tags < 3; tags++) begin
@@ -549,6 +561,22 @@
     end
     drain();
     for (int s = 0; s < SLICES; s++) check_line_rate(s, 5, 39, 5);
+
+    // Longer frames whose pushed tags fit in the last beat, with PUSH 2 and PUSH 1
+    for (int s = 0; s < SLICES; s++) begin
+      xlate_write(1, ete_model::make_entry(5'(8 * s + 4), 12'd1, ACTION_PUSH, 1, 1'b1, 16'h0000, 16'h2044));
+    end
+    for (int n = 0; n < 5; n++) begin
+      int lengths[5] = '{88, 104, 120, 76, 92};
+      int ports[5] = '{0, 0, 0, 4, 4};
+      for (int s = 0; s < SLICES; s++) begin
+        out_sop_cycles[s].delete();
+        for (int k = 0; k < 30; k++) send(s, plain_frame(8 * s + ports[n], lengths[n]), "pushed tags in the last beat");
+      end
+      drain();
+      for (int s = 0; s < SLICES; s++) check_line_rate(s, 5, 29, (lengths[n] + 15) / 16);
+    end
+
     require_long_bound = 1'b0;
     check_counters(0, 3);
     check_counters(8, 11);
