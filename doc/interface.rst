@@ -75,8 +75,10 @@ whatever came before it. The slice lowers ``bm_ready`` to hold this bound: it ta
 backlog needs, whatever the cause (extra beats from pushes, the lookup spacing of short frames, or earlier
 ``mac_ready`` stalls), and keeps them until the backlog is gone.
 
-Frames of 60 bytes and longer are accepted at line rate: with ``mac_ready`` high, the slice transfers one output beat in
-every cycle while it has input. Back-to-back 60-byte frames with a double push therefore leave at one frame every five
+A stream of frames of one length of 60 bytes or more, all with the same action, is accepted at line rate: with
+``mac_ready`` high, the slice transfers one output beat in every cycle while it has input. Where lengths and actions
+mix, the flow-control rule of the design specification may add an idle input cycle between frames (a 64-byte frame
+without a push followed by an 87-byte frame with PUSH 1 takes one), which never lengthens the latency past the bound. Back-to-back 60-byte frames with a double push therefore leave at one frame every five
 cycles (23 Mpps). Shorter frames are edited correctly at a lower rate, since the slice starts at most one lookup in four
 cycles.
 
