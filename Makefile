@@ -32,11 +32,19 @@ build/kit/%.lib: $(FLOW_HOME)/platforms/ihp-sg13g2/lib/%.lib
 COMMON = flow/common/tracks.tcl flow/common/fastroute.tcl flow/common/tapcell.tcl
 slice_synth = $(SLICE_RTL) flow/ete_slice/config.mk sdc/ete_slice_flow.sdc sdc/ete_slice_ports.tcl
 slice_floorplan = $(COMMON) flow/common/scan_replace.tcl $(filter-out %/targets.tcl,$(wildcard flow/ete_slice/*.tcl))
-slice_place = flow/common/scan_stitch.tcl flow/common/resize.tcl flow/common/place.tcl
+slice_place = flow/common/scan_stitch.tcl flow/common/ties.tcl flow/common/resize.tcl flow/common/place.tcl
+slice_cts = flow/common/cts.tcl
+slice_grt = flow/common/fastroute.tcl flow/common/route.tcl flow/common/grt_repair.tcl
+slice_route =
+slice_final =
 slice_views = flow/common/abstract.tcl
 top_synth = $(TOP_RTL) flow/ete_top/config.mk sdc/ete_top_flow.sdc sdc/ete_top_ports.tcl build/ete_slice/stamps/views.done
 top_floorplan = $(COMMON) flow/common/scan_replace.tcl $(filter-out %/targets.tcl,$(wildcard flow/ete_top/*.tcl))
-top_place = flow/common/scan_stitch.tcl flow/common/resize.tcl flow/common/place.tcl
+top_place = flow/common/scan_stitch.tcl flow/common/ties.tcl flow/common/resize.tcl flow/common/place.tcl
+top_cts = flow/common/cts.tcl
+top_grt = flow/common/fastroute.tcl flow/common/route.tcl flow/common/grt_repair.tcl
+top_route =
+top_final =
 
 .PHONY: FORCE
 FORCE:
@@ -65,9 +73,43 @@ build/ete_$(1)/stamps/place.done: build/ete_$(1)/stamps/place.inputs build/ete_$
 	$$(ORFS_$(1)) do-place
 	touch $$@
 
+# Clock tree, global route, detailed route with filler cells, then the final report and GDS
+.PHONY: $(1)-cts $(1)-grt $(1)-route $(1)-final
+$(1)-cts: build/ete_$(1)/stamps/cts.done
+$(1)-grt: build/ete_$(1)/stamps/grt.done
+$(1)-route: build/ete_$(1)/stamps/route.done
+$(1)-final: build/ete_$(1)/stamps/final.done
+
+build/ete_$(1)/stamps/cts.done: build/ete_$(1)/stamps/cts.inputs build/ete_$(1)/stamps/place.done
+	$$(ORFS_$(1)) do-cts
+	touch $$@
+
+build/ete_$(1)/stamps/grt.done: build/ete_$(1)/stamps/grt.inputs build/ete_$(1)/stamps/cts.done
+	$$(ORFS_$(1)) do-5_1_grt
+	touch $$@
+
+build/ete_$(1)/stamps/route.done: build/ete_$(1)/stamps/route.inputs build/ete_$(1)/stamps/grt.done
+	$$(ORFS_$(1)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $$@
+
+build/ete_$(1)/stamps/final.done: build/ete_$(1)/stamps/final.inputs build/ete_$(1)/stamps/route.done
+	$$(ORFS_$(1)) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$$(ORFS_$(1)) do-gds
+	touch $$@
+
+# Cell counts and standard-cell area of one stage's database
+COUNT_STAGE ?= 3_place
+.PHONY: $(1)-count
+$(1)-count:
+	$$(ORFS_$(1)) run RUN_SCRIPT=flow/common/cell_count.tcl RUN_LOG_NAME_STEM=$$(COUNT_STAGE)_cell_count \
+	  COUNT_STAGE=$$(COUNT_STAGE)
+
+# Timing of one stage's database in every sign-off mode (TIMING_STAGE: 3_place, 4_cts, 5_1_grt, 6_final)
+TIMING_STAGE ?= 3_place
 $(1)-timing: $(1)-place
 	for mode in func shift; do \
-	  $$(ORFS_$(1)) run RUN_SCRIPT=flow/common/report_timing.tcl RUN_LOG_NAME_STEM=3_timing_$$$$mode TIMING_MODE=$$$$mode || exit 1; \
+	  $$(ORFS_$(1)) run RUN_SCRIPT=flow/common/report_timing.tcl RUN_LOG_NAME_STEM=$$(TIMING_STAGE)_timing_$$$$mode \
+	    TIMING_MODE=$$$$mode TIMING_STAGE=$$(TIMING_STAGE) || exit 1; \
 	done
 
 $(1)-check: $(1)-place
@@ -77,16 +119,34 @@ endef
 $(eval $(call stages,slice))
 $(eval $(call stages,top))
 
-# Slice views for the top, one session per corner
+# Layout pictures for the run records (PICTURE_STAGE: 3_place, 6_final)
+PICTURE_STAGE ?= 3_place
+KIT_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef
+picture_lefs = $(KIT_LEF)/sg13g2_tech.lef $(KIT_LEF)/sg13g2_stdcell.lef $(KIT_LEF)/$(SRAM).lef
+.PHONY: slice-picture top-picture
+slice-picture top-picture: %-picture:
+	echo "read_db $($(shell echo $* | tr a-z A-Z)_RESULTS)/$(PICTURE_STAGE).odb; write_def build/ete_$*/$(PICTURE_STAGE).def" | \
+	  openroad -no_init -no_splash -exit
+	klayout -zz -r scripts/layout_image.py -rd def=build/ete_$*/$(PICTURE_STAGE).def -rd png=runs/ete_$*_$(PICTURE_STAGE).png \
+	  -rd width=$(if $(filter top,$*),1400,700) \
+	  -rd lefs="$(picture_lefs) $(if $(filter top,$*),build/ete_slice/views/ete_slice.lef)"
+
+# Slice views for the top, one session per corner, from the routed slice. SLICE_VIEW_STAGE=3_place gives
+# placed views for an early top, and CI's early check of the top takes those, since it needs only the ports.
+SLICE_VIEW_STAGE ?= $(if $(filter ci ci-early,$(MAKECMDGOALS)),3_place,6_final)
+view_source = $(if $(filter 3_place,$(SLICE_VIEW_STAGE)),place,final)
 .PHONY: slice-views
 slice-views: build/ete_slice/stamps/views.done
-build/ete_slice/stamps/views.done: build/ete_slice/stamps/views.inputs build/ete_slice/stamps/place.done
+build/ete_slice/stamps/view_stage: FORCE
+	@STAMP_SETTINGS="$(SLICE_VIEW_STAGE)" scripts/stamp.sh $@
+build/ete_slice/stamps/views.done: build/ete_slice/stamps/views.inputs build/ete_slice/stamps/view_stage \
+  build/ete_slice/stamps/$(view_source).done
 	mkdir -p build/ete_slice/views
 	for corner in slow typ fast; do \
-	  $(ORFS_slice) run RUN_SCRIPT=flow/common/abstract.tcl RUN_LOG_NAME_STEM=3_abstract_$$corner VIEW_CORNER=$$corner \
-	    VIEW_DIR=build/ete_slice/views || exit 1; \
+	  $(ORFS_slice) run RUN_SCRIPT=flow/common/abstract.tcl RUN_LOG_NAME_STEM=$(SLICE_VIEW_STAGE)_abstract_$$corner \
+	    VIEW_CORNER=$$corner VIEW_STAGE=$(SLICE_VIEW_STAGE) VIEW_DIR=build/ete_slice/views || exit 1; \
 	done
-	touch $@
+	sha256sum build/ete_slice/views/*.lib build/ete_slice/views/*.lef > $@
 
 # Floorplan check against a known bad case: the check must fail and name every fault
 .PHONY: check-floorplan-bad

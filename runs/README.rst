@@ -1,10 +1,13 @@
 Runs
 ====
 
-Every run that reached a stage is a row of ``runs.csv``. Slack is at the slow corner (1.08 V, 125 C)
-with 5% OCV, 260 ps setup and 50 ps hold uncertainty, in functional mode, with placement parasitics
-and ideal clocks. Hold before the clock tree is reported but not repaired, so its figure is no target
-yet. Overflow and DRC stay empty until global and detailed routing run.
+Every run that reached a stage is a row of ``runs.csv``. Setup slack is at the slow corner (1.08 V,
+125 C) and hold slack at the fast one (1.32 V, -40 C), with 5% OCV, 260 ps setup and 50 ps hold
+uncertainty, in functional mode. Placed stages have ideal clocks and placement parasitics, so their hold
+figure is no target yet. From the clock tree on, clocks are propagated; the global-route rows read the
+flow's global-route parasitics and the final rows the extracted ones. Area is the standard-cell area
+without macros and filler cells. ``make slice-timing TIMING_STAGE=...`` and ``make slice-count
+COUNT_STAGE=...`` (and the top's) give the figures.
 
 The records below explain the runs that changed the flow.
 
@@ -17,6 +20,11 @@ Record                                 Decision
 ``slice-03-placement-repair.rst``      setup repair at placement, before the placed figures
 ``top-01-strap-phase.rst``             slice pitch of 1113.6 um on a 74.24 um strap pitch
 ``top-02-first-placement.rst``         the counter increment binds at the top
+``slice-04-shared-ties.rst``           one tie cell for up to eight nearby tied pins
+``slice-05-parser-band.rst``           a 120 um band above the translation macros; no timing
+                                       repair inside global routing
+``top-03-reset-and-port-rows.rst``    each slice's reset pipeline locked above its pin; rows
+                                       under the slices for the frame ports' buffers
 =====================================  =====================================================
 
 Runs marked stand-in used a throwaway netlist with the real ports and macros, built outside the

@@ -6,3 +6,9 @@ slice-04,ete_slice,rtl f5d154c,3_place,-0.006,-0.0,-0.666,,,486978,23861,slice-0
 slice-05,ete_slice,rtl f5d154c,3_place,-0.026,-0.0,-0.682,,,487656,23964,top-01-strap-phase.rst
 top-01,ete_top,stand-in,3_place,-0.687,-1.9,-0.372,,,,,top-01-strap-phase.rst
 top-02,ete_top,rtl c05a1da,3_place,-0.454,-16.4,-0.612,,,376180,20448,top-02-first-placement.rst
+slice-06,ete_slice,rtl 44e6e55,3_place,0.025,0.0,-0.279,,,,18925,slice-04-shared-ties.rst
+slice-07,ete_slice,rtl 44e6e55,5_1_grt,,,,259,,,,slice-05-parser-band.rst
+slice-08,ete_slice,rtl 44e6e55,3_place,-0.007,-0.1,-0.274,,,435754,18949,slice-05-parser-band.rst
+slice-09,ete_slice,rtl 44e6e55,4_cts,-0.065,-0.8,0.051,,,542025,21641,slice-05-parser-band.rst
+top-03,ete_top,rtl 44e6e55,3_place,-0.316,-2.2,-0.254,,,,18330,top-03-reset-and-port-rows.rst
+top-04,ete_top,rtl 44e6e55,3_place,-0.123,-3.1,-0.252,,,362528,18347,top-03-reset-and-port-rows.rst

@@ -3,7 +3,7 @@
 stamp=$1
 shift
 mkdir -p "$(dirname "$stamp")"
-hash=$({ sha256sum "$@"; printf '%s\n' "$STAMP_SETTINGS"; } | sha256sum | cut -d' ' -f1)
+hash=$({ [ $# -eq 0 ] || sha256sum "$@"; printf '%s\n' "$STAMP_SETTINGS"; } | sha256sum | cut -d' ' -f1)
 if [ ! -f "$stamp" ] || [ "$(cat "$stamp")" != "$hash" ]; then
   echo "$hash" > "$stamp"
 fi

@@ -1,18 +1,27 @@
-# Hardened-block views from the placed database, one corner per session
+# Hardened-block views, one corner per session
 
 # With several corners loaded, write_timing_model gives the fast view the slow clock-to-output, which hides
 # hold misses at the top. The driving cells stay out, since the model would count them into every arc.
 set corner $::env(VIEW_CORNER)
-set stage [expr {[info exists ::env(VIEW_STAGE)] ? $::env(VIEW_STAGE) : "3_place"}]
+set stage $::env(VIEW_STAGE)
 
 read_db $::env(RESULTS_DIR)/$stage.odb
 foreach lib $::env([string toupper $corner]_LIB_FILES) {
   read_liberty $lib
 }
 source $::env(PLATFORM_DIR)/setRC.tcl
+
+# A routed block is timed on its extracted wires and built tree, so its arcs carry the insertion delay
 set port_drivers 0
-read_sdc $::env(FLOW_SDC)
-estimate_parasitics -placement
+if {[file exists $::env(RESULTS_DIR)/$stage.spef]} {
+  set ::clock_tree_built 1
+  read_sdc $::env(FLOW_SDC)
+  read_spef $::env(RESULTS_DIR)/$stage.spef
+} else {
+  read_sdc $::env(FLOW_SDC)
+  estimate_parasitics -placement
+}
+report_clock_latency -include_internal_latency > $::env(VIEW_DIR)/$::env(DESIGN_NAME)_${corner}_latency.rpt
 
 write_timing_model $::env(VIEW_DIR)/$::env(DESIGN_NAME)_$corner.lib
 if {$corner eq "slow"} {

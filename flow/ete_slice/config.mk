@@ -52,7 +52,7 @@ export LOAD_ADDITIONAL_FILES = 0
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
 export MACRO_PLACE_HALO = 10 10
 export TAPCELL_TCL = $(COMMON_DIR)/tapcell.tcl
-export PARSER_BAND = 60.0
+export PARSER_BAND = 120.0
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 export STRAP_PITCH = 74.24
 export STRAP_OFFSET = 37.12
@@ -69,6 +69,10 @@ export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
 export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
+# One tie cell per eight tied pins, chosen by placement
+export PRE_RESIZE_TCL = $(COMMON_DIR)/ties.tcl
+export TIE_FANOUT = 8
+export TIE_CELLS = sg13g2_tiehi L_HI sg13g2_tielo L_LO
 export POST_RESIZE_TCL = $(COMMON_DIR)/resize.tcl
 export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/place.tcl
 
@@ -84,6 +88,9 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
 export FASTROUTE_TCL = $(COMMON_DIR)/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(COMMON_DIR)/route.tcl
+# The flow's own repair at global route is replaced by a setup-only one
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(COMMON_DIR)/grt_repair.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
 # Runs repeat with a fixed thread count and seed

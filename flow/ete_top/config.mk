@@ -36,6 +36,9 @@ export SYNTH_MINIMUM_KEEP_SIZE = 2000
 export ABC_AREA = 1
 export ABC_CLOCK_PERIOD_IN_PS = 8695
 export REMOVE_ABC_BUFFERS = 1
+# Synthesis would merge the four equal reset pipelines into one register for all slices. slang names each
+# instance's module apart, so all four are listed.
+export SYNTH_KEEP_MODULES = $(foreach slice,0 1 2 3,ete_reset_pipe$$ete_top.u_spine.g_reset[$(slice)].u_reset_pipe)
 
 # Floorplan
 # The strip is derived in the floorplan document: the top block at the west, four slices at the
@@ -45,6 +48,8 @@ export TOP_HEIGHT ?= 1380.0
 export SLICE_WIDTH ?= 1074.24
 export SLICE_HEIGHT ?= 1240.0
 export SLICE_CHANNEL = 39.36
+# Six rows under the slices: three for the mac ports' buffers and three inside the slices' keep-out
+export SLICE_LIFT = 22.68
 export CORE_SPACE = 10.0
 export DIE_AREA = 0 0 $(TOP_WIDTH) $(TOP_HEIGHT)
 export CORE_AREA = $(CORE_SPACE) $(CORE_SPACE) \
@@ -68,12 +73,17 @@ export SCAN_CELLS = sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfr
                     sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2
 export SCAN_SYNC_FIRST = *u_stage1
 export POST_FLOORPLAN_TCL = $(COMMON_DIR)/scan_replace.tcl
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/reset_pipe.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(COMMON_DIR)/scan_stitch.tcl
 
 # Placement
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
+# One tie cell per eight tied pins, chosen by placement
+export PRE_RESIZE_TCL = $(COMMON_DIR)/ties.tcl
+export TIE_FANOUT = 8
+export TIE_CELLS = sg13g2_tiehi L_HI sg13g2_tielo L_LO
 export POST_RESIZE_TCL = $(COMMON_DIR)/resize.tcl
 export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/place.tcl
 
@@ -89,6 +99,9 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
 export FASTROUTE_TCL = $(COMMON_DIR)/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(COMMON_DIR)/route.tcl
+# The flow's own repair at global route is replaced by a setup-only one
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(COMMON_DIR)/grt_repair.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
 # Runs repeat with a fixed thread count and seed

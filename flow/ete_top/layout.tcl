@@ -1,14 +1,15 @@
 # Top floorplan geometry shared by the macro, pin and grid scripts
 
-# Slice 0 is the westmost. The last slice ends at the east core edge and all four stand on the south
-# edge, so their mac pins lie 10 um above the top's; the spine takes the band above them. Origins are on
-# the 0.48 um site grid, which place_macro would otherwise snap to, moving a slice off the strap phase.
+# Slice 0 is the westmost. The last slice ends at the east core edge, and all four stand SLICE_LIFT above
+# the south core edge, which leaves rows under them for the mac ports' buffers; the spine takes the band
+# above them. Origins are on the 0.48 um site grid, which place_macro would otherwise snap to, moving a slice
+# off the strap phase.
 proc ::slice_origin {block index count} {
   set core [$block getCoreArea]
   set pitch [expr {$::env(SLICE_WIDTH) + $::env(SLICE_CHANNEL)}]
   set first [expr {[$core xMax] / 1000.0 - $::env(SLICE_WIDTH) - ($count - 1) * $pitch}]
   set first [expr {floor($first / 0.48) * 0.48}]
-  return [list [expr {$first + $index * $pitch}] [expr {[$core yMin] / 1000.0}]]
+  return [list [expr {$first + $index * $pitch}] [expr {[$core yMin] / 1000.0 + $::env(SLICE_LIFT)}]]
 }
 
 proc ::instances_of {block master} {
