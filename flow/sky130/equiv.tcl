@@ -28,8 +28,8 @@ expose -evert t:ete_*
 select -assert-none t:ete_*
 
 # Start state
-# A flop starts at the value that its own asynchronous set or reset gives and any other flop at zero. The IHP
-# library has no set flop, so a set register there is a reset flop between inverters.
+# A flop starts at the value that its own asynchronous set or reset gives and any other flop at zero. On IHP a set
+# register is a reset flop between inverters, so both kits then start from the same register values.
 setattr -set init 1'1 t:\$_DFF_?N1_ t:\$_DFF_?P1_ t:\$_DFFE_?N1?_ t:\$_DFFE_?P1?_ %u %u %u %co:+\[Q\] w:* %i
 setundef -init -zero
 
