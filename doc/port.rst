@@ -9,9 +9,6 @@ half of the word, and the clock gate is ``sky130_fd_sc_hd__sdlclkp_1``. On IHP t
 kits' netlists are proved equivalent with these wrappers cut out, and when both netlists give the same output streams,
 cycle for cycle, under the testbench's sustained workload.
 
-This page says how both checks are made, what they gave, and which IHP cell replaces each sky130 memory, clock gate
-and synchronizer cell.
-
 Synthesis
 ---------
 

@@ -69,11 +69,11 @@ $(PORT_DIR)/equiv/%.dsec: $(PORT_DIR)/equiv/sky130_%.aig $(PORT_DIR)/equiv/ihp_%
 	  status=$$?; tail -3 $*.dsec.log; \
 	  [ $$status -eq 0 ] && grep -q '^Networks are equivalent' $*.dsec.log && mv $*.dsec.log $*.dsec
 
-port-equiv: $(PORT_DIR)/equiv/slice.dsec $(PORT_DIR)/equiv/top.dsec
+port-equiv: $(PORT_DIR)/equiv/slice.dsec $(PORT_DIR)/equiv/top.dsec $(PORT_NETLISTS)
 	$(PORT_PYTHON) scripts/port_clocks.py $(PORT_DIR)/ete_top_sky130.v $(PORT_DIR)/ete_top_ihp.v
 	tests/cases/port_equiv_bad/run.sh
 
-port-equiv-bad: $(PORT_DIR)/synth/ihp_slice.v $(PORT_DIR)/synth/sky130_slice.v $(PORT_DIR)/equiv/ihp_slice.aig
+port-equiv-bad: $(PORT_DIR)/synth/sky130_wrappers.v $(PORT_DIR)/synth/sky130_slice.v $(PORT_DIR)/equiv/ihp_slice.aig
 	tests/cases/port_equiv_bad/run.sh
 
 # Netlist simulation
