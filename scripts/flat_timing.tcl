@@ -1,0 +1,174 @@
+# Flat timing of ete_top with its four slices, one mode and one corner per session
+
+set mode $::env(FLAT_MODE)
+set corner $::env(FLAT_CORNER)
+set slices {u_slice0 u_slice1 u_slice2 u_slice3}
+puts "FLAT $mode $corner"
+foreach file [concat $::env(FLAT_LIBS) $::env(FLAT_SLICE_NETLIST) $::env(FLAT_SLICE_SPEF) \
+                $::env(FLAT_TOP_NETLIST) $::env(FLAT_TOP_SPEF)] {
+  if {![file readable $file]} {
+    puts "FLAT FAIL: $file is missing"
+    exit 1
+  }
+}
+if {[info exists ::env(FLAT_NOTES)]} {
+  foreach file $::env(FLAT_NOTES) {
+    set channel [open $file]
+    puts "note: [string trim [read $channel]]"
+    close $channel
+  }
+}
+
+# Libraries and netlists
+foreach lib $::env(FLAT_LIBS) {
+  read_liberty $lib
+}
+read_verilog $::env(FLAT_SLICE_NETLIST)
+read_verilog $::env(FLAT_TOP_NETLIST)
+link_design ete_top
+
+# Parasitics
+# Sign-off writes a flat layout's SPEF with a bar as divider, since its names hold slashes. The Verilog reader
+# keeps those slashes escaped, so each such file is read through a copy with escaped slashes and the usual
+# divider. The slice's file is read once for each instance.
+proc read_parasitics {file args} {
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  if {[regexp -line {^\*DIVIDER\s+\|\s*$} $text]} {
+    set copy $::env(FLAT_WORK)/$::mode-$::corner-[string map {/ -} [string trimleft $file ./]]
+    if {$copy ni $::copies} {
+      lappend ::copies $copy
+      set text [string map {/ \\/} $text]
+      regsub -line {^\*DIVIDER\s+\|\s*$} $text {*DIVIDER /} text
+      set channel [open $copy w]
+      puts -nonewline $channel $text
+      close $channel
+    }
+    set file $copy
+  }
+  read_spef {*}$args $file
+}
+set copies {}
+file mkdir $::env(FLAT_WORK)
+read_parasitics $::env(FLAT_TOP_SPEF)
+foreach slice $slices {
+  read_parasitics $::env(FLAT_SLICE_SPEF) -path $slice
+}
+
+# Constraints of the top, with the tree built
+set ::clock_tree_built 1
+source sdc/ete_top_$mode.sdc
+set_propagated_clock [all_clocks]
+sta::set_analysis_type_cmd on_chip_variation
+sta::set_recovery_removal_checks_enabled 1
+sta::set_gated_clk_checks_enabled 1
+
+set failures {}
+
+# Annotation
+# The tree's dummy loads and unused inputs drive no net, and count only where a load is seen.
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [sta::redirect_string_end]
+if {![regexp {Found (\d+) unannotated drivers} $annotation]} {
+  puts $annotation
+  lappend failures "parasitic annotation not reported"
+}
+set missing {}
+foreach line [split $annotation \n] {
+  if {![regexp {^\s*(\S+)$} $line -> name]} {
+    continue
+  }
+  set pin [get_pins -quiet $name]
+  if {![llength $pin] && [llength [get_ports -quiet $name]]} {
+    set pin [sta::get_port_pin [get_ports $name]]
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  if {[llength $net] && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+      + [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]} {
+    lappend missing $name
+  }
+}
+puts "parasitics: [llength $missing] loaded drivers not fully annotated"
+if {[llength $missing]} {
+  puts "  [join [lrange $missing 0 9] "\n  "]"
+  lappend failures "[llength $missing] loaded drivers without full parasitics"
+}
+
+# Slack
+# Failing endpoints are counted by the levels that their worst path starts and ends in.
+proc level {object} {
+  if {[regexp {^(u_slice\d)/} [get_full_name $object] -> slice]} {
+    return $slice
+  }
+  return top
+}
+foreach {check side} {setup max hold min} {
+  set worst [sta::time_sta_ui [sta::worst_slack_cmd $side]]
+  set total [sta::time_sta_ui [sta::total_negative_slack_cmd $side]]
+  set count [sta::endpoint_violation_count $side]
+  puts [format "%s: worst slack %.3f ns, total negative %.3f ns, %d failing endpoints" $check $worst $total $count]
+  if {$worst < 0} {
+    lappend failures [format "%s slack %.3f ns" $check $worst]
+    set crossings [dict create]
+    foreach path_end [find_timing_paths -path_delay $side -slack_max 0 -group_path_count 100000 -endpoint_path_count 1] {
+      set from [level [get_property $path_end startpoint]]
+      set to [level [get_property $path_end endpoint]]
+      dict incr crossings "$from to $to"
+    }
+    dict for {crossing count} $crossings {
+      puts "  $crossing: $count failing endpoints"
+    }
+    report_checks -path_delay $side -slack_max 0 -group_path_count 10 -format end
+    report_checks -path_delay $side -fields {slew cap fanout} -digits 3
+  }
+}
+
+# Clock arrival across the levels
+# Latest rising arrival at each register clock pin of core_clk, grouped by level. Sign-off judges skew within
+# each level; the offset between the levels shows only here.
+proc arrival {pin} {
+  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+  if {$path eq "NULL"} {
+    return ""
+  }
+  return [sta::time_sta_ui [$path arrival]]
+}
+set groups [dict create]
+foreach pin [all_registers -clock core_clk -clock_pins] {
+  set level top
+  regexp {^(u_slice\d)/} [get_full_name $pin] -> level
+  set time [arrival $pin]
+  if {$time eq ""} {
+    continue
+  }
+  dict lappend groups $level $time
+}
+set means [dict create]
+foreach level [concat top $slices] {
+  if {![dict exists $groups $level]} {
+    lappend failures "no clocked register of core_clk in $level"
+    continue
+  }
+  set times [dict get $groups $level]
+  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  dict set means $level $mean
+  puts [format "core_clk insertion %-8s %6d registers  min %.3f  mean %.3f  max %.3f ns" $level [llength $times] \
+          [tcl::mathfunc::min {*}$times] $mean [tcl::mathfunc::max {*}$times]]
+}
+if {[dict size $means] == 5} {
+  set all [concat {*}[dict values $groups]]
+  set offsets [lmap slice $slices {expr {[dict get $means $slice] - [dict get $means top]}}]
+  puts [format "core_clk slices against the top: mean offset %s ns, skew over all registers %.3f ns" \
+          [join [lmap offset $offsets {format %+.3f $offset}] " "] \
+          [expr {[tcl::mathfunc::max {*}$all] - [tcl::mathfunc::min {*}$all]}]]
+}
+
+# Verdict
+if {[llength $failures]} {
+  puts "FLAT FAIL $mode $corner: [join $failures {; }]"
+  exit 1
+}
+puts "FLAT PASS $mode $corner"
+exit 0

@@ -1,0 +1,28 @@
+# Slice netlist with delay cells in place of the first three levels of clock buffers after the core_clk port
+import re
+import sys
+
+DEPTH = 3
+source, target = sys.argv[1], sys.argv[2]
+text = open(source).read()
+buffer = re.compile(r"sg13g2_buf_\d+(\s+\S+\s*\(\.X\((\S+?)\s*\),\s*\.A\((\S+?)\s*\)\);)")
+
+nets = {"core_clk"}
+count = 0
+for level in range(DEPTH):
+    found = set()
+
+    def slow(match):
+        global count
+        if match.group(3) not in nets:
+            return match.group(0)
+        found.add(match.group(2))
+        count += 1
+        return "sg13g2_dlygate4sd3_1" + match.group(1)
+
+    text = buffer.sub(slow, text)
+    nets = found
+if count == 0:
+    sys.exit(f"{source}: no buffer on core_clk")
+open(target, "w").write(text)
+print(f"{target}: {count} clock buffers in {DEPTH} levels after core_clk replaced by sg13g2_dlygate4sd3_1")
