@@ -118,7 +118,11 @@ for level in ("slice", "top"):
         continue
     layout = klayout.db.Layout()
     layout.read(path)
-    cell = layout.top_cell()
+    design = f"ete_{level}"
+    if not layout.has_cell(design):
+        fail("topmetal2", f"{path} holds no cell {design}")
+        continue
+    cell = layout.cell(design)
     counts = {name: 0 for name in numbers}
     holders = set()
     for index in layout.layer_indexes():
@@ -139,7 +143,7 @@ for level in ("slice", "top"):
         fail("topmetal2", f"{level} GDS draws {counts['TopMetal2']} TopMetal2 and {counts['TopVia2']} TopVia2 shapes, "
                           f"in {', '.join(sorted(holders)[:5])}")
     else:
-        print(f"  TM2.bR holds in the {level}: no TopMetal2 shape, in straps and rings too")
+        print(f"  TM2.bR: the {level} draws no TopMetal2, so no strap, ring or signal line can break it")
 
 if failures:
     print(f"STRIP FAIL: {', '.join(dict.fromkeys(failures))}")
