@@ -126,8 +126,8 @@ foreach {check side} {setup max hold min} {
 }
 
 # Clock arrival across the levels
-# Latest rising arrival at each register clock pin of core_clk, grouped by level. Sign-off judges skew within
-# each level; the offset between the levels shows only here.
+# Latest rising arrival at each register clock pin of core_clk, and at each macro's clock pin, by level.
+# Sign-off judges skew at each level's own registers only, so the offsets between the levels show only here.
 proc arrival {pin} {
   set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
   if {$path eq "NULL"} {
@@ -137,32 +137,39 @@ proc arrival {pin} {
 }
 set groups [dict create]
 foreach pin [all_registers -clock core_clk -clock_pins] {
-  set level top
-  regexp {^(u_slice\d)/} [get_full_name $pin] -> level
   set time [arrival $pin]
-  if {$time eq ""} {
-    continue
+  if {$time ne ""} {
+    dict lappend groups [level $pin] $time
   }
-  dict lappend groups $level $time
+}
+set macro_cells [get_cells -quiet -hierarchical -filter "ref_name =~ RM_IHPSG13_*" *]
+foreach pin [get_pins -quiet -of_objects $macro_cells -filter "lib_pin_name == A_CLK"] {
+  set time [arrival $pin]
+  if {$time ne ""} {
+    dict lappend groups "[level $pin] macros" $time
+  }
 }
 set means [dict create]
 foreach level [concat top $slices] {
-  if {![dict exists $groups $level]} {
-    lappend failures "no clocked register of core_clk in $level"
-    continue
+  foreach group [list $level "$level macros"] {
+    if {![dict exists $groups $group]} {
+      lappend failures "no core_clk arrival at the [expr {$group eq $level ? {registers} : {macros}}] of $level"
+      continue
+    }
+    set times [dict get $groups $group]
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    dict set means $group $mean
+    puts [format "core_clk insertion %-15s %5d pins  min %.3f  mean %.3f  max %.3f ns" $group [llength $times] \
+            [tcl::mathfunc::min {*}$times] $mean [tcl::mathfunc::max {*}$times]]
   }
-  set times [dict get $groups $level]
-  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-  dict set means $level $mean
-  puts [format "core_clk insertion %-8s %6d registers  min %.3f  mean %.3f  max %.3f ns" $level [llength $times] \
-          [tcl::mathfunc::min {*}$times] $mean [tcl::mathfunc::max {*}$times]]
 }
-if {[dict size $means] == 5} {
-  set all [concat {*}[dict values $groups]]
+set measured [lmap level [concat top $slices] {dict exists $means $level}]
+if {0 ni $measured} {
+  set registers [concat {*}[lmap level [concat top $slices] {dict get $groups $level}]]
   set offsets [lmap slice $slices {expr {[dict get $means $slice] - [dict get $means top]}}]
-  puts [format "core_clk slices against the top: mean offset %s ns, skew over all registers %.3f ns" \
+  puts [format "core_clk slice registers against the top's: mean offset %s ns, skew over all registers %.3f ns" \
           [join [lmap offset $offsets {format %+.3f $offset}] " "] \
-          [expr {[tcl::mathfunc::max {*}$all] - [tcl::mathfunc::min {*}$all]}]]
+          [expr {[tcl::mathfunc::max {*}$registers] - [tcl::mathfunc::min {*}$registers]}]]
 }
 
 # Verdict

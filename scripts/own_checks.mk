@@ -59,7 +59,8 @@ flat-timing: flat-views $(SRAM_VIEWS)
 	  $(call flat_summary,$(OWN_DIR)/flat/$(mode)_$(corner).log);)) \
 	exit $$status
 
-# The slice's clock root slowed by a delay cell: the fast corner must show hold misses from the top into slices
+# The first three levels of the slice's clock tree made of delay cells: the fast corner must show hold misses
+# from the top into the slices
 FLAT_BAD_LOG = $(OWN_DIR)/flat/bad_func_fast.log
 flat-timing-bad: flat-views $(SRAM_VIEWS)
 	@mkdir -p $(OWN_DIR)/flat
