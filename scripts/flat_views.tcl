@@ -52,9 +52,10 @@ if {$routed} {
   estimate_parasitics -placement -spef_file $::env(VIEW_OUT).spef
   set method "estimated from placement, not extracted"
 }
+
 # Corner copies
 # Sign-off scales the nominal capacitance by the spread of the kit's other rule sets (1.12 at the slow corner,
-# 0.88 at the fast one), and the layout is flat, so a slash is part of a name and the divider becomes a bar, as it does there.
+# 0.88 at the fast one). Names with a slash get a bar as divider, as there.
 set channel [open $::env(VIEW_OUT).spef]
 set text [read $channel]
 close $channel
