@@ -27,6 +27,19 @@ read_verilog $::env(FLAT_SLICE_NETLIST)
 read_verilog $::env(FLAT_TOP_NETLIST)
 link_design ete_top
 
+# Leaf cells without a Liberty view
+# The linker makes a black box of them, which would hide their paths.
+set unbound {}
+foreach inst [get_cells -hierarchical *] {
+  if {![get_property $inst is_hierarchical] && [get_property $inst liberty_cell] in {"" NULL}} {
+    lappend unbound [get_property $inst ref_name]
+  }
+}
+if {[llength $unbound]} {
+  puts "FLAT FAIL $mode $corner: [llength $unbound] instances without timing views ([join [lsort -unique $unbound] {, }])"
+  exit 1
+}
+
 # Parasitics
 # Sign-off writes a flat layout's SPEF with a bar as divider, since its names hold slashes. The Verilog reader
 # keeps those slashes escaped, so each such file is read through a copy with escaped slashes and the usual
