@@ -7,7 +7,7 @@ puts "FLAT $mode $corner"
 foreach file [concat $::env(FLAT_LIBS) $::env(FLAT_SLICE_NETLIST) $::env(FLAT_SLICE_SPEF) \
                 $::env(FLAT_TOP_NETLIST) $::env(FLAT_TOP_SPEF)] {
   if {![file readable $file]} {
-    puts "FLAT FAIL: $file is missing"
+    puts "FLAT FAIL $mode $corner: $file is missing"
     exit 1
   }
 }
