@@ -44,30 +44,33 @@ if {[llength $unbound]} {
 # Sign-off writes a flat layout's SPEF with a bar as divider, since its names hold slashes. The Verilog reader
 # keeps those slashes escaped, so each such file is read through a copy with escaped slashes and the usual
 # divider. The slice's file is read once for each instance.
-proc read_parasitics {file args} {
-  set channel [open $file]
-  set text [read $channel]
-  close $channel
-  if {[regexp -line {^\*DIVIDER\s+\|\s*$} $text]} {
-    set copy $::env(FLAT_WORK)/$::mode-$::corner-[string map {/ -} [string trimleft $file ./]]
-    if {$copy ni $::copies} {
-      lappend ::copies $copy
+proc read_parasitics {level file args} {
+  if {![dict exists $::readable $level]} {
+    set channel [open $file]
+    set text [read $channel]
+    close $channel
+    dict set ::readable $level $file
+    if {[regexp -line {^\*DIVIDER\s+\|\s*$} $text]} {
+      set copy $::env(FLAT_WORK)/[pid]-$level.spef
       set text [string map {/ \\/} $text]
       regsub -line {^\*DIVIDER\s+\|\s*$} $text {*DIVIDER /} text
       set channel [open $copy w]
       puts -nonewline $channel $text
       close $channel
+      dict set ::readable $level $copy
+      lappend ::copies $copy
     }
-    set file $copy
   }
-  read_spef {*}$args $file
+  read_spef {*}$args [dict get $::readable $level]
 }
+set readable [dict create]
 set copies {}
 file mkdir $::env(FLAT_WORK)
-read_parasitics $::env(FLAT_TOP_SPEF)
+read_parasitics top $::env(FLAT_TOP_SPEF)
 foreach slice $slices {
-  read_parasitics $::env(FLAT_SLICE_SPEF) -path $slice
+  read_parasitics slice $::env(FLAT_SLICE_SPEF) -path $slice
 }
+file delete {*}$copies
 
 # Constraints of the top, with the tree built
 set ::clock_tree_built 1
@@ -110,10 +113,15 @@ if {[llength $missing]} {
 }
 
 # Slack
-# Failing endpoints are counted by the levels that their worst path starts and ends in.
+# Failing endpoints are counted by the levels that their worst path starts and ends in, with the top's ports
+# apart from its own registers.
 proc level {object} {
-  if {[regexp {^(u_slice\d)/} [get_full_name $object] -> slice]} {
+  set name [get_full_name $object]
+  if {[regexp {^(u_slice\d)/} $name -> slice]} {
     return $slice
+  }
+  if {[string first / $name] < 0} {
+    return ports
   }
   return top
 }

@@ -45,8 +45,8 @@ flat_session = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_LIBS="$(flat_libs_$(2))" FLA
   FLAT_SLICE_NETLIST=$(3) FLAT_SLICE_SPEF=$(call flat_spef,slice,$(2)) \
   FLAT_TOP_NETLIST=$(call flat_netlist,top) FLAT_TOP_SPEF=$(call flat_spef,top,$(2)) FLAT_NOTES="$(flat_notes)" \
   timeout 3600 sta -no_splash -threads 1 -exit scripts/flat_timing.tcl > $(4) 2>&1
-flat_summary = grep -E '^(note|parasitics|setup|hold|core_clk|  [a-z_0-9]+ to [a-z_0-9]+:|FLAT (PASS|FAIL))' $(1) \
-  || echo "FLAT FAIL: no result in $(1)"
+flat_summary = grep -E '^(note|parasitics|setup|hold|core_clk|  [a-z_0-9]+ to [a-z_0-9]+:|FLAT (PASS|FAIL))' $(1); \
+  grep -q '^FLAT \(PASS\|FAIL\)' $(1) || { echo "FLAT FAIL: no verdict in $(1)"; grep -m3 '^Error' $(1); }
 
 .PHONY: flat-timing flat-timing-bad flat-views
 flat-views: $(if $(filter layout,$(FLAT_SOURCE)),$(OWN_DIR)/views/ete_slice.method $(OWN_DIR)/views/ete_top.method)
