@@ -10,18 +10,11 @@ buffer = re.compile(r"sg13g2_buf_\d+(\s+\S+\s*\(\.X\((\S+?)\s*\),\s*\.A\((\S+?)\
 nets = {"core_clk"}
 count = 0
 for level in range(DEPTH):
-    found = set()
-
-    def slow(match):
-        global count
-        if match.group(3) not in nets:
-            return match.group(0)
-        found.add(match.group(2))
-        count += 1
-        return "sg13g2_dlygate4sd3_1" + match.group(1)
-
-    text = buffer.sub(slow, text)
-    nets = found
+    found = [match for match in buffer.finditer(text) if match.group(3) in nets]
+    for match in reversed(found):
+        text = text[:match.start()] + "sg13g2_dlygate4sd3_1" + match.group(1) + text[match.end():]
+    nets = {match.group(2) for match in found}
+    count += len(found)
 if count == 0:
     sys.exit(f"{source}: no buffer on core_clk")
 open(target, "w").write(text)
