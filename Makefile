@@ -106,7 +106,7 @@ $(1)-count:
 
 # Timing of one stage's database in every sign-off mode (TIMING_STAGE: 3_place, 4_cts, 5_1_grt, 6_final)
 TIMING_STAGE ?= 3_place
-$(1)-timing: $(1)-place
+$(1)-timing:
 	for mode in func shift; do \
 	  $$(ORFS_$(1)) run RUN_SCRIPT=flow/common/report_timing.tcl RUN_LOG_NAME_STEM=$$(TIMING_STAGE)_timing_$$$$mode \
 	    TIMING_MODE=$$$$mode TIMING_STAGE=$$(TIMING_STAGE) || exit 1; \
@@ -131,10 +131,11 @@ slice-picture top-picture: %-picture:
 	  -rd width=$(if $(filter top,$*),1400,700) \
 	  -rd lefs="$(picture_lefs) $(if $(filter top,$*),build/ete_slice/views/ete_slice.lef)"
 
-# Slice views for the top, one session per corner, from the routed slice. SLICE_VIEW_STAGE=3_place gives
-# placed views for an early top, and CI's early check of the top takes those, since it needs only the ports.
+# Slice views for the top, one session per corner, from the routed slice. SLICE_VIEW_STAGE=3_place or 4_cts
+# gives views for an early top, and CI's early check of the top takes placed ones, since it needs only the
+# ports.
 SLICE_VIEW_STAGE ?= $(if $(filter ci ci-early,$(MAKECMDGOALS)),3_place,6_final)
-view_source = $(if $(filter 3_place,$(SLICE_VIEW_STAGE)),place,final)
+view_source = $(or $(if $(filter 3_place,$(SLICE_VIEW_STAGE)),place),$(if $(filter 4_cts,$(SLICE_VIEW_STAGE)),cts),final)
 .PHONY: slice-views
 slice-views: build/ete_slice/stamps/views.done
 build/ete_slice/stamps/view_stage: FORCE

@@ -30,7 +30,9 @@ Record                                 Decision
 Runs marked stand-in used a throwaway netlist with the real ports and macros, built outside the
 repository, to bring up the flow before the RTL was committed; their figures say nothing of the design.
 
-``ete_top_place.png`` shows the placed top: the membership banks in two columns at the west, with the
-APB slave and registers in the band between the pairs, the spine along the north edge and the four
-slice abstracts under it. ``ete_slice_place.png`` shows the placed slice: the translation macros stacked at the north-west, the
-frame input band along the north edge east of them, and the frame output at the south edge.
+``ete_top_3_place.png`` shows the placed top: the membership banks in two columns at the west, with the
+APB slave, registers and counters in the band between the pairs, the spine along the north edge and the
+four slice abstracts under it. ``ete_slice_3_place.png`` shows the placed slice: the translation macros
+stacked at the north-west under the parser band, and the logic filling the rest of the column. Macros are
+blue, registers orange, buffers green and other logic grey; ``make slice-picture PICTURE_STAGE=...``
+draws them.

@@ -36,6 +36,23 @@ Setup WNS after the tree       +0.037 ns      (same database)      -0.065 ns
 
 The 120 um band is kept. Its first run went on to the flow's own repair at global route, which spent nine
 minutes on hold, left 124 endpoints short of the 0.05 ns margin (``RSZ-0064``) and then ended congested in
-its incremental route. Timing is now repaired only after the clock tree (``SKIP_INCREMENTAL_REPAIR``), and
-global routing only routes. Setup after the tree at the 120 um band is bound by the ``core_rst_n`` recovery
-paths against the 5.5 ns spine budget, which the reset pipeline at the top is meant to relax.
+its incremental route. Without any repair there, the global-route parasitics showed what placement had
+missed: nets of the configuration read multiplexer cross the translation macros, and one ``sg13g2_nor2_1``
+drove 0.30 pF over 660 um with a 3.8 ns slew::
+
+  u_regs/_3388_/Y (sg13g2_nor2_1)     2.72   10.41
+  u_regs/cfg_rdata[3]$_DFF_PN0_/D            11.41   slack -1.49
+
+``flow/common/grt_repair.tcl`` now runs repair_design on the global-route parasitics, with an incremental
+route and legalisation after it, and then the antenna repair. A setup repair after that gained 0.06 ns but
+left the incremental route congested again, so it was dropped, and hold stays with the repair after the
+tree. The flow's own antenna step has to be skipped, since repair_design after it stops on the diodes'
+nets (``EST-0104``).
+
+=============================  ===============  ================  =================
+Global route, band 120 um      No repair        repair_design     + setup repair
+=============================  ===============  ================  =================
+Setup WNS (slow, GRT RC)       -1.49 ns         -0.196 ns         -0.139 ns
+Setup TNS                      -92.8 ns         n/a               -0.6 ns
+Overflow after repair          0                0                 congested
+=============================  ===============  ================  =================

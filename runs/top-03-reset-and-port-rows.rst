@@ -39,3 +39,16 @@ The worst paths afterwards are the counter read (``u_core_bridge.cmd_addr`` thro
 multiplexer into ``u_counters/read_count``) and the counter increments indexed by
 ``u_counters/g_slice[*].index``, both within 0.13 ns. The slice's own paths are not in these figures,
 since the top reads the slice through its Liberty view of the placed slice.
+
+With the lifted slices the spine was 97 um tall. The first global route of the top (after a tree built on
+views of the slice's clock-tree database) ended with five overflowing tiles, and three of them lay under
+the slices, at y = 0 to 36 um, on nets of the slices' read data (``cfg_rdata``) that had found no room in
+the spine::
+
+  Metal3          327264        155093           47.39%             1 /  0 / 2
+  Metal5          692337        186499           26.94%             1 /  0 / 3
+  Total          1772067        525089           29.63%             2 /  0 / 5
+  [ERROR GRT-0116] Global routing finished with congestion.
+
+The slices' abstracts block every layer, so the spine and the three rows under the slices are the only
+ways east and west. ``TOP_HEIGHT`` is now 1400 um, which gives the spine back 117 um.

@@ -18,3 +18,10 @@ set_timing_derate -late 1.05 -net_delay
 # Ports
 set scan_budget 1.8
 source sdc/ete_top_ports.tcl
+
+# Scan enable
+# scan_en only switches with the shift clock of 50 ns, but the flow times it at the functional period,
+# where the wire to the east slices cannot meet it. Setup gets the five core_clk periods that fit in a
+# shift cycle; hold stays on the launch edge, so shift paths still get hold repair.
+set_multicycle_path 5 -setup -from [get_ports scan_en]
+set_multicycle_path 4 -hold -from [get_ports scan_en]

@@ -11,14 +11,16 @@ foreach lib $::env([string toupper $corner]_LIB_FILES) {
 }
 source $::env(PLATFORM_DIR)/setRC.tcl
 
-# A routed block is timed on its extracted wires and built tree, so its arcs carry the insertion delay
+# From the tree on, clocks are propagated, so the arcs carry the insertion delay; a routed block is timed
+# on its extracted wires
 set port_drivers 0
-if {[file exists $::env(RESULTS_DIR)/$stage.spef]} {
+if {![string match 3_* $stage]} {
   set ::clock_tree_built 1
-  read_sdc $::env(FLOW_SDC)
+}
+read_sdc $::env(FLOW_SDC)
+if {[file exists $::env(RESULTS_DIR)/$stage.spef]} {
   read_spef $::env(RESULTS_DIR)/$stage.spef
 } else {
-  read_sdc $::env(FLOW_SDC)
   estimate_parasitics -placement
 }
 report_clock_latency -include_internal_latency > $::env(VIEW_DIR)/$::env(DESIGN_NAME)_${corner}_latency.rpt

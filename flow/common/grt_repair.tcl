@@ -1,19 +1,20 @@
-# Repair on global-route parasitics, setup only
+# Design-rule repair on global-route parasitics, then antenna repair
 
 # Long nets across the translation macros (the configuration read multiplexer, for one) read up to 0.3 pF
-# once routed, where placement saw far less. The flow's own repair at this stage also repairs hold, which
-# took nine minutes and left the incremental route congested, so hold stays with the repair after the tree.
+# once routed, where placement saw far less, and missed setup by 1.5 ns on their slew alone. Only design
+# rules are repaired here. A setup repair after it gained 0.06 ns and left the incremental route congested,
+# and the flow's own repair also spent nine minutes on hold, which stays with the repair after the tree.
 estimate_parasitics -global_routing
 repair_design_helper
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
 
-estimate_parasitics -global_routing
-repair_timing_helper -setup
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
+# Antennas after the last change of placement, as the flow does. Its own antenna step comes before this
+# hook, where repair_design then fails on the diodes' nets (EST-0104), so that step is skipped.
+repair_antennas -iterations 5
+check_placement -verbose
+check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
 
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3

@@ -91,6 +91,7 @@ export PRE_GLOBAL_ROUTE_TCL = $(COMMON_DIR)/route.tcl
 # The flow's own repair at global route is replaced by a setup-only one
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(COMMON_DIR)/grt_repair.tcl
+export SKIP_ANTENNA_REPAIR = 1
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
 # Runs repeat with a fixed thread count and seed

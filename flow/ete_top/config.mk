@@ -44,7 +44,9 @@ export SYNTH_KEEP_MODULES = $(foreach slice,0 1 2 3,ete_reset_pipe$$ete_top.u_sp
 # The strip is derived in the floorplan document: the top block at the west, four slices at the
 # east, 39.36 um apart on the 0.48 um site grid, and the spine above them.
 export TOP_WIDTH ?= 6200.0
-export TOP_HEIGHT ?= 1380.0
+# The height keeps the spine at about 120 um above the lifted slices: with 97 um, global routing sent the
+# slices' read data under the slices and overflowed there.
+export TOP_HEIGHT ?= 1400.0
 export SLICE_WIDTH ?= 1074.24
 export SLICE_HEIGHT ?= 1240.0
 export SLICE_CHANNEL = 39.36
@@ -102,6 +104,7 @@ export PRE_GLOBAL_ROUTE_TCL = $(COMMON_DIR)/route.tcl
 # The flow's own repair at global route is replaced by a setup-only one
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(COMMON_DIR)/grt_repair.tcl
+export SKIP_ANTENNA_REPAIR = 1
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
 # Runs repeat with a fixed thread count and seed
