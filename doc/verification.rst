@@ -50,6 +50,14 @@ Check                               What it shows                               
                                     is active during shift, and every reset-pipeline
                                     register holds both values
 ``make check-floorplan-bad``        The floorplan and scan check names each fault     a placed design with seven faults
+``make flat-timing``                Flat OpenSTA of both levels' netlists and SPEF,   the slice's first clock-tree levels
+                                    both modes, slow and fast corners, one session    swapped for delay cells
+                                    each; no negative setup or hold slack, and the
+                                    clock arrival of each level's registers
+``make strip-check``                Utilization of the whole strip, channels          a slice moved east, a doubled core
+                                    between slices, the total of placed cells, no     and a TopMetal2 strap in a slice
+                                    TopMetal2 in either level's GDS (which also
+                                    settles the kit's TopMetal2 spacing rule TM2.bR)
 =================================== ================================================ ===================================
 
 Mutants that survive
