@@ -20,6 +20,7 @@ sdc = ["sdc/ete_top_shift.sdc"]
 [[macro]]
 name = "ete_slice"
 lef = "build/ete_slice/views/ete_slice.lef"
+gds = "build/ete_slice/results/ihp-sg13g2/ete_slice/base/6_final.gds"
 lib = { slow = "build/ete_slice/views/ete_slice_slow.lib", typical = "build/ete_slice/views/ete_slice_typ.lib", fast = "build/ete_slice/views/ete_slice_fast.lib" }
 
 # Scan: 20% of the period for the tester
