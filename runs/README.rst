@@ -21,10 +21,14 @@ Record                                 Decision
 ``top-01-strap-phase.rst``             slice pitch of 1113.6 um on a 74.24 um strap pitch
 ``top-02-first-placement.rst``         the counter increment binds at the top
 ``slice-04-shared-ties.rst``           one tie cell for up to eight nearby tied pins
-``slice-05-parser-band.rst``           a 120 um band above the translation macros; no timing
-                                       repair inside global routing
-``top-03-reset-and-port-rows.rst``    each slice's reset pipeline locked above its pin; rows
+``slice-05-parser-band.rst``           a 120 um band above the translation macros; only
+                                       design-rule repair at global route
+``top-03-reset-and-port-rows.rst``     each slice's reset pipeline locked above its pin; rows
                                        under the slices for the frame ports' buffers
+``slice-06-detailed-route.rst``        TopMetal1 tracks at width plus spacing, 3.28 um
+``slice-07-turned-macros.rst``         translation macros upright side by side, pins facing
+                                       a shared channel; TopMetal1 straps over them
+``top-04-clock-tree.rst``              the top's tree needs a trunk of its own along the spine
 =====================================  =====================================================
 
 Runs marked stand-in used a throwaway netlist with the real ports and macros, built outside the
@@ -33,6 +37,7 @@ repository, to bring up the flow before the RTL was committed; their figures say
 ``ete_top_3_place.png`` shows the placed top: the membership banks in two columns at the west, with the
 APB slave, registers and counters in the band between the pairs, the spine along the north edge and the
 four slice abstracts under it. ``ete_slice_3_place.png`` shows the placed slice: the translation macros
-stacked at the north-west under the parser band, and the logic filling the rest of the column. Macros are
+standing side by side at the west under the parser band, their pins facing the channel between them, and
+the logic filling the rest of the column. Macros are
 blue, registers orange, buffers green and other logic grey; ``make slice-picture PICTURE_STAGE=...``
 draws them.

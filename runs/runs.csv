@@ -12,3 +12,8 @@ slice-08,ete_slice,rtl 44e6e55,3_place,-0.007,-0.1,-0.274,,,435754,18949,slice-0
 slice-09,ete_slice,rtl 44e6e55,4_cts,-0.065,-0.8,0.051,,,542025,21641,slice-05-parser-band.rst
 top-03,ete_top,rtl 44e6e55,3_place,-0.316,-2.2,-0.254,,,,18330,top-03-reset-and-port-rows.rst
 top-04,ete_top,rtl 44e6e55,3_place,-0.123,-3.1,-0.252,,,362528,18347,top-03-reset-and-port-rows.rst
+slice-10,ete_slice,rtl 44e6e55,5_1_grt,-0.674,-46.5,-0.245,0,,544133,21909,slice-05-parser-band.rst
+slice-11,ete_slice,rtl 44e6e55,5_2_route (stopped),,,,0,7208,544133,21909,slice-06-detailed-route.rst
+slice-12,ete_slice,rtl 44e6e55,5_1_grt (stopped),,,,391,,,,slice-07-turned-macros.rst
+slice-13,ete_slice,rtl 44e6e55,5_1_grt (trial),,,,0,,,,slice-07-turned-macros.rst
+top-05,ete_top,rtl 44e6e55,4_cts,,,,,,471044,21979,top-04-clock-tree.rst

@@ -53,6 +53,7 @@ export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
 export MACRO_PLACE_HALO = 10 10
 export TAPCELL_TCL = $(COMMON_DIR)/tapcell.tcl
 export PARSER_BAND = 120.0
+export SRAM_CHANNEL = 80.0
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 export STRAP_PITCH = 74.24
 export STRAP_OFFSET = 37.12
@@ -69,6 +70,8 @@ export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
 export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
+# improve_placement stops with "bad optional access" beside the turned macros
+export ENABLE_DPO = 0
 # One tie cell per eight tied pins, chosen by placement
 export PRE_RESIZE_TCL = $(COMMON_DIR)/ties.tcl
 export TIE_FANOUT = 8

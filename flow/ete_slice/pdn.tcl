@@ -18,9 +18,8 @@ add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch $::env(STRAP_PITCH)
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
 # Macro grid
-# The SRAMs' supply pins run north-south on Metal4, most of them only 39 um long at the pin edge. Metal5
-# straps every 10 um cross all of them in either orientation.
+# The SRAMs stand turned, so their Metal4 supply pins run east-west, parallel to Metal5. TopMetal1 straps
+# every 20 um cross them instead, with stacked vias down to Metal4.
 define_pdn_grid -name sram -macro -cells $::env(SRAM) -grid_over_boundary
-add_pdn_stripe -grid sram -layer Metal5 -width 2.0 -pitch 20.0 -offset 5.0
-add_pdn_connect -grid sram -layers {Metal4 Metal5}
-add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
+add_pdn_stripe -grid sram -layer TopMetal1 -width 2.2 -pitch 20.0 -offset 5.0
+add_pdn_connect -grid sram -layers {Metal4 TopMetal1}

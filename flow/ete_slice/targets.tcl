@@ -3,8 +3,8 @@
 # Cells and macros over the core: 53% planned, and the first placed areas set the outline
 set utilization {0.45 0.62}
 
-# Translation macros in name order (way 0, way 1): upper mirrored, pins north; lower upright, pins south
-set macros {RM_IHPSG13_1P_512x64_c2_bm_bist {MX R0}}
+# Translation macros in name order (way 0, way 1): upright side by side, pins facing each other
+set macros {RM_IHPSG13_1P_512x64_c2_bm_bist {R90 R270}}
 set keepout 10.0
 
 # Pin edges
