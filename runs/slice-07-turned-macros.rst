@@ -16,7 +16,7 @@ second one, so ``flow/ete_slice/macros.tcl`` places them through odb.
 
 Two more changes follow from the turn. The SRAMs' Metal4 supply pins now run east-west, parallel to
 Metal5, and pdngen could join them to the Metal5 straps only in slivers (``PDN-0110``, no via inserted), so
-the macro grid now has TopMetal1 straps every 20 um with stacked vias down to Metal4. The detailed placer's
+the macro grid was given TopMetal1 straps every 20 um with stacked vias down to Metal4. The detailed placer's
 ``improve_placement`` stopped with "bad optional access" beside the turned macros, so it is off
 (``ENABLE_DPO = 0``).
 
@@ -54,5 +54,7 @@ above the turned macros, about 700 um from the decision logic east of them.
 
 The floorplan check fails on the new macro grid: its TopMetal1 straps, 20 um apart, are off the 74.24 um
 strap pitch that the check holds every TopMetal1 supply strap to, so that the top's straps meet the
-slice's pins. The macro grid is to keep only the Metal4 to TopMetal1 connection, onto the core grid's
-straps that already cross the macros; that change has not been run yet.
+slice's pins. The macro grid now keeps only the Metal4 to TopMetal1 connection, onto the core grid's
+straps that already cross the macros. On the same floorplan that grid has 14 TopMetal1 straps a net, all
+on the core pitch, and 276 (VDD) and 340 (VSS) via stacks down to the macros' pins, without a PDN warning.
+It was tried at the grid step only: the detailed route below still ran on the 20 um straps.

@@ -18,8 +18,8 @@ add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch $::env(STRAP_PITCH)
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
 # Macro grid
-# The SRAMs stand turned, so their Metal4 supply pins run east-west, parallel to Metal5. TopMetal1 straps
-# every 20 um cross them instead, with stacked vias down to Metal4.
+# The SRAMs stand turned, so their Metal4 supply pins run east-west, parallel to Metal5, and Metal5 straps
+# would meet them only in slivers (PDN-0110). The core grid's TopMetal1 straps cross them instead, joined
+# by stacked vias; straps of the macro grid's own would break the slice's single strap pitch.
 define_pdn_grid -name sram -macro -cells $::env(SRAM) -grid_over_boundary
-add_pdn_stripe -grid sram -layer TopMetal1 -width 2.2 -pitch 20.0 -offset 5.0
 add_pdn_connect -grid sram -layers {Metal4 TopMetal1}
