@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed before any design work by engineers who had no part in it and worked only from the statement
 of work and the plan. They worked concrete cases through it and reported the faults they could show. A second
-reading of the plan and the statement of work added cases 13 to 16. The table keeps each case, how serious it was,
+reading of the plan and the statement of work added cases 13 to 16, and the first layouts case 17, a change of
+the slice's floorplan. The table keeps each case, how serious it was,
 what was changed, and the testbench run or flow result that shows the fixed behaviour. Run names are those of the
 top-level testbench (``+test=NAME``).
 
@@ -109,3 +110,11 @@ top-level testbench (``+test=NAME``).
      - serious
      - Entry bit 42 (``select``) picks the S-tag or the C-tag with its TPID whenever one tag is written.
      - ``latency`` (every action with both selects)
+   * - 17
+     - The slice's translation macros, flat and stacked at the north end, are 784 um of the slice's 1074 um width:
+       every wire between the frame input and the rewriter must pass in the 270 um beside them or on TopMetal1 over
+       them, and the lower macro's pins face that traffic. Global routing overflowed 391 tiles and did not converge.
+     - serious
+     - The macros stand upright side by side against the west side with their pins facing a shared channel; the
+       column east of them carries the north-south traffic.
+     - runs slice-07 and slice-16: global route with no overflow

@@ -11,7 +11,7 @@ Outline and pins
 ============================ ===================================================================================
 Item                         Value
 ============================ ===================================================================================
-Die                          6200 um by 1380 um, origin at the south-west corner
+Die                          6200 um by 1400 um, origin at the south-west corner
 Slices                       1074.24 um by 1240 um each, 1113.6 um apart (39.36 um channels), slice 0 at the west
 Frame pins                   ``bm{s}_*`` on the north edge directly above slice s, ``mac{s}_*`` on the south edge
                              directly below it, on Metal4, in the slice's own pin order

@@ -218,14 +218,18 @@ macro read registers) are clocked through ``ete_clock_gate``, whose test enable 
 Floorplan
 ---------
 
-The die is a strip of about 6.2 mm by 1.38 mm (4.5:1) at 53% utilization. The top's block takes the west 1.75 mm at
-full height, and the four slices of about 1.07 mm by 1.24 mm sit east of it under a 120 um spine, 40 um apart, slice 0
+The die is a strip of 6.2 mm by 1.40 mm (4.4:1), planned at 53% utilization. The top's block takes the west 1.75 mm at
+full height, and the four slices of 1.074 mm by 1.24 mm sit east of it under a 120 um spine, 39.36 um apart, slice 0
 at the west. Frames enter on the north edge above their slice and leave on the south edge below it; clocks, resets,
 APB and scan pins are on the west edge.
 
-In a slice, the two translation macros are stacked against one side at the north end, the upper one mirrored so that
-its pins face the parser and hash band on the north edge and the lower one facing the compare logic. The hold buffer,
-rewriter and output FIFO fill the column from north to south.
+In a slice, the two translation macros stand upright side by side against the west side, under a 120 um band for
+the parser and hash along the north edge. Way 0 is turned R90 with its pins east and way 1 R270 with its pins west, so
+both pin edges face an 80 um channel between them, where the compare logic sits. The hold buffer, rewriter and output
+FIFO fill the column east of the macros and below them, which leaves Metal2 to Metal4 free for the frame's traffic
+from north to south. The plan first stacked the macros flat at the north end; that left the north-south traffic only
+270 um of the slice's width or TopMetal1 over the macros, and global routing did not converge (run record
+slice-07).
 
 The grid has Metal1 rails, horizontal Metal5 straps that cross the macros' vertical Metal4 supply pins, and vertical
 TopMetal1 straps, which are the block's supply pins. TopMetal2 is left to the chip's power. The slice's TopMetal1 straps
