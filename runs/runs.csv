@@ -20,3 +20,4 @@ top-05,ete_top,rtl 44e6e55,4_cts,,,,,,471044,21979,top-04-clock-tree.rst
 slice-14,ete_slice,rtl 44e6e55,3_place,-0.067,-0.2,-0.124,,,438270,19108,slice-07-turned-macros.rst
 slice-15,ete_slice,rtl 44e6e55,4_cts,-0.616,-2.6,0.027,,,534762,21741,slice-07-turned-macros.rst
 slice-16,ete_slice,rtl 44e6e55,5_1_grt,-0.435,-10.7,-0.007,0,,535188,21816,slice-07-turned-macros.rst
+slice-17,ete_slice,rtl 44e6e55,5_2_route (stopped),,,,0,78,535188,21816,slice-07-turned-macros.rst

@@ -58,3 +58,20 @@ slice's pins. The macro grid now keeps only the Metal4 to TopMetal1 connection, 
 straps that already cross the macros. On the same floorplan that grid has 14 TopMetal1 straps a net, all
 on the core pitch, and 276 (VDD) and 340 (VSS) via stacks down to the macros' pins, without a PDN warning.
 It was tried at the grid step only: the detailed route below still ran on the 20 um straps.
+
+Detailed routing of that global route converged where the flat macros had stalled::
+
+  [INFO DRT-0199]   Number of violations = 13476.
+  [INFO DRT-0199]   Number of violations = 2362.
+  [INFO DRT-0199]   Number of violations = 576.
+  [INFO DRT-0199]   Number of violations = 190.
+  [INFO DRT-0199]   Number of violations = 60.
+  [INFO DRT-0199]   Number of violations = 0.
+  [INFO GRT-0012] Found 31 antenna violations.
+  [INFO GRT-0015] Inserted 43 diodes.
+
+It reached no violations in about 23 minutes on 7 threads; the antenna repair then added 43 diodes and
+routed again.
+The routing after the diodes stood at 78 violations (after 1,006, 172, 142, 83 and 78) when the run was
+stopped at the end of the session's time, so the slice has no final database, extraction or GDS yet, and
+its views for the top still come from the clock-tree database.
