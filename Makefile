@@ -138,6 +138,9 @@ SLICE_VIEW_STAGE ?= $(if $(filter ci ci-early,$(MAKECMDGOALS)),3_place,6_final)
 view_source = $(or $(if $(filter 3_place,$(SLICE_VIEW_STAGE)),place),$(if $(filter 4_cts,$(SLICE_VIEW_STAGE)),cts),final)
 .PHONY: slice-views
 slice-views: build/ete_slice/stamps/views.done
+
+# The top's synthesis reads the slice's views, so they are built before its inputs are hashed
+build/ete_top/stamps/synth.inputs: build/ete_slice/stamps/views.done
 build/ete_slice/stamps/view_stage: FORCE
 	@STAMP_SETTINGS="$(SLICE_VIEW_STAGE)" scripts/stamp.sh $@
 build/ete_slice/stamps/views.done: build/ete_slice/stamps/views.inputs build/ete_slice/stamps/view_stage \
@@ -171,3 +174,10 @@ ci-flow: slice-check slice-timing check-floorplan-bad
 ci-early: slice-place top-synth
 	signoff run signoff/ete_slice.toml --early $(SLICE_RESULTS)/3_place.odb --out build/ci/ete_slice-early
 	signoff run signoff/ete_top.toml --early $(TOP_RESULTS)/1_2_yosys.v --out build/ci/ete_top-early
+
+# Testbench of the top level
+include tb/bench.mk
+include tests/fourstate/fourstate.mk
+include tests/scan/scan.mk
+include flow/sky130/sky130.mk
+include scripts/own_checks.mk
