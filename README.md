@@ -10,9 +10,9 @@ reference.
 
 ![Placed top level: membership banks at the west, the spine along the north edge, four slices](runs/ete_top_3_place.png)
 
-**The design is not signed off.** Both levels are placed on the designed floorplan and the slice has a clock tree and a
-global route without overflow; detailed routing of the slice, routing of the top, GDS and the whole sign-off run are
-open. Every open item is listed in `signoff/pending`. The figures below come from commit 0c7b957 and the runs that
+**The design is not signed off.** Both levels are placed on the designed floorplan. The slice has a clock tree, a global route
+without overflow and a detailed route that reached no violations before antenna repair; its final re-route, the top's
+clock tree and routing, GDS and the whole sign-off run are open. Every open item is listed in `signoff/pending`. The figures below come from commit 0c7b957 and the runs that
 the table names (`runs/runs.csv`).
 
 ## Targets and results
@@ -43,8 +43,10 @@ flops, the clock tree and repair buffers add the rest.
 
 ## What is open
 
-- Detailed routing, antennas, fill and GDS of the slice; clock tree and routing of the top; the slice's views from its
-  routed database.
+- The slice's re-route after antenna repair (stopped at 78 violations), fill, GDS and views from its routed database.
+- The top's clock tree (latency from 2.68 to 6.75 ns: it needs its own trunk along the spine) and its routing.
+- Setup after the slice's clock tree (-0.435 ns at global route), bound by `mbr_rsp_valid` into the decision queue's
+  clock-gate enables.
 - `signoff run` at both levels on routed databases, static IR drop with the chip's TopMetal2 crossings as sources
   (doc/integration.rst), DRC and LVS.
 - The die outline for 53% utilization once the routed areas are known, and RTL freeze.
