@@ -166,8 +166,8 @@ ci:
 
 ci-function:
 	signoff lock
-	signoff run signoff/ete_slice.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/ci/ete_slice-function
-	signoff run signoff/ete_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/ci/ete_top-function
+	signoff run signoff/ete_slice.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/ci/ete_slice-function
+	signoff run signoff/ete_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/ci/ete_top-function
 
 ci-flow: slice-check slice-timing check-floorplan-bad
 

@@ -60,6 +60,24 @@ Check                               What it shows                               
                                     settles the kit's TopMetal2 spacing rule TM2.bR)
 =================================== ================================================ ===================================
 
+Coverage
+--------
+
+Coverage of the RTL runs in CI for both levels, over all eleven runs together. The top reaches 99.6% of
+lines (833 of 836) and 99.4% of branches, against sign-off's 90%. Two places are never reached:
+
+========================================================= ===========================================================
+Place                                                     Why no run reaches it
+========================================================= ===========================================================
+``ete_decision``, second slot of the stored membership    A response is stored only when it comes before its frame's
+responses                                                 build. Builds wait for the translation result (cycle 4) and
+                                                          responses take the top's fixed membership latency, with one
+                                                          lookup in four cycles at most, so at most one response ever
+                                                          waits. The slot stays for a top with a longer latency.
+``ete_out_fifo``, index advance past the first entry      At ``OUT_FIFO_DEPTH`` 2 the store behind the output
+                                                          register has one entry, so its index never advances.
+========================================================= ===========================================================
+
 Mutants that survive
 --------------------
 

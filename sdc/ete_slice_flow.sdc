@@ -17,3 +17,8 @@ set_timing_derate -late 1.05 -net_delay
 # Ports
 set scan_budget 4.1
 source sdc/ete_slice_ports.tcl
+
+# Design rules for repair only
+# The kit's 2.5 ns limit let a weak gate drive a 0.17 pF net across the decision logic at 2.25 ns of slew,
+# 1.8 ns of a missed path at global route. Repair works to 1 ns here.
+set_max_transition 1.0 [current_design]

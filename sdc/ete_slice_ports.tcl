@@ -34,12 +34,16 @@ output_budget $core 3.6 [get_ports {mac_valid mac_data[*] mac_sop mac_eop mac_by
 # clock-to-output or setup, about 1.6 ns of buffered wire, the skew between the two trees and the read-data OR
 # along the spine, about 3.2 ns in all. It gets 5.5 ns, which leaves the slice 2.9 ns after uncertainty.
 set spine_budget 5.5
-input_budget $core $spine_budget [get_ports core_rst_n]
 output_budget $core $spine_budget [get_ports {mbr_req_valid mbr_req_vid[*] mbr_req_port[*]}]
-input_budget $core $spine_budget [get_ports {mbr_rsp_valid mbr_rsp_member mbr_rsp_untagged}]
-input_budget $core $spine_budget [get_ports {cfg_sel cfg_write cfg_addr[*] cfg_wdata[*]}]
+input_budget $core $spine_budget [get_ports {cfg_write cfg_addr[*] cfg_wdata[*]}]
 output_budget $core $spine_budget [get_ports {cfg_ack cfg_rdata[*]}]
 output_budget $core $spine_budget [get_ports {evt_valid evt_port[*] evt_discard evt_edit}]
+
+# The reset, the membership response and the configuration select come from registers of this slice's own,
+# which the top locks in the row above the pins. Their outputs need only clock-to-output and a short wire,
+# and inside the slice they fan out to registers 700 um away, so they take short budgets.
+input_budget $core 1.5 [get_ports core_rst_n]
+input_budget $core 2.0 [get_ports {mbr_rsp_valid mbr_rsp_member mbr_rsp_untagged cfg_sel}]
 
 # Scan
 # The top wires scan pins straight to its west-edge ports, up to 6.2 mm away. Its port budget is 20% of the

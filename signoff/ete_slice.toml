@@ -33,19 +33,41 @@ name = "mac*"
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 3.6]
 
-# Spine: the top's registers take 5.5 ns of each cycle
+# Spine: the top's registers take 5.5 ns of each cycle, except those locked over the slice's pins
 [[timing.port]]
 name = "core_rst_n"
-input_ns = [0.0, 5.5]
+input_ns = [0.0, 1.5]
 
 [[timing.port]]
-name = "mbr*"
-input_ns = [0.0, 5.5]
+name = "mbr_rsp*"
+input_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "mbr_req*"
 output_ns = [0.0, 5.5]
 
 [[timing.port]]
-name = "cfg*"
+name = "cfg_sel"
+input_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "cfg_write"
 input_ns = [0.0, 5.5]
+
+[[timing.port]]
+name = "cfg_addr*"
+input_ns = [0.0, 5.5]
+
+[[timing.port]]
+name = "cfg_wdata*"
+input_ns = [0.0, 5.5]
+
+[[timing.port]]
+name = "cfg_ack"
+output_ns = [0.0, 5.5]
+
+[[timing.port]]
+name = "cfg_rdata*"
 output_ns = [0.0, 5.5]
 
 [[timing.port]]
