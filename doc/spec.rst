@@ -113,6 +113,8 @@ an output beat (the extra beat of a push, or the tail of a shrinking frame) leav
 
 The TPIDs of new tags are read from the slice's registers when the edit is built, in cycle 6, so a TPID write takes
 effect for every frame whose edit is built after the write.
+The remap row of the frame's port is read a cycle earlier, when the plan is made in cycle 5, so a remap write takes
+effect for every frame planned after the write.
 
 Lookups are issued one per frame, at most one in four cycles, with up to three in flight. Membership responses return
 in order because each slice has its own banks. A response that arrives with no request outstanding, as can happen

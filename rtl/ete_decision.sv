@@ -174,6 +174,7 @@ module ete_decision (
   logic [1:0]      plan_same_q;
   logic            plan_same_inner_q;
   logic [4:0]      plan_port_q;
+  logic [63:0]     plan_remap_q;
   logic [15:0]     plan_s_tci_q;
   logic [15:0]     plan_c_tci_q;
   logic [31:0]     plan_outer_q;
@@ -187,6 +188,8 @@ module ete_decision (
     .gclk    (plan_clock)
   );
 
+  // The port's remap row is taken with the plan, a cycle before the build indexes it. Selected in the build
+  // cycle, the port's three bits fanned out to 128 multiplexers and missed setup after routing.
   always_ff @(posedge plan_clock) begin
     plan_remove_q     <= plan_remove;
     plan_insert_q     <= plan_insert;
@@ -198,6 +201,7 @@ module ete_decision (
     end
     plan_same_inner_q <= same_c_inner;
     plan_port_q       <= parse_port;
+    plan_remap_q      <= remap[parse_port[2:0]];
     plan_s_tci_q      <= lookup_s_tci;
     plan_c_tci_q      <= lookup_c_tci;
     plan_outer_q      <= parse_outer;
@@ -249,8 +253,7 @@ module ete_decision (
     assign tci = source_tci[u];
 
     ete_remap u_remap (
-      .remap       (remap),
-      .port        (plan_port_q[2:0]),
+      .row         (plan_remap_q),
       .pcp_dei_in  (tci[15:12]),
       .pcp_dei_out (remapped[u])
     );
