@@ -36,6 +36,7 @@ slice_place = flow/common/scan_stitch.tcl flow/common/ties.tcl flow/common/resiz
 slice_cts = flow/common/cts.tcl
 slice_grt = flow/common/fastroute.tcl flow/common/route.tcl flow/common/grt_repair.tcl
 slice_route =
+slice_eco = flow/common/eco.tcl
 slice_final =
 slice_views = flow/common/abstract.tcl
 top_synth = $(TOP_RTL) flow/ete_top/config.mk sdc/ete_top_flow.sdc sdc/ete_top_ports.tcl build/ete_slice/stamps/views.done
@@ -44,6 +45,7 @@ top_place = flow/common/scan_stitch.tcl flow/common/ties.tcl flow/common/resize.
 top_cts = flow/common/cts.tcl
 top_grt = flow/common/fastroute.tcl flow/common/route.tcl flow/common/grt_repair.tcl
 top_route =
+top_eco = flow/common/eco.tcl
 top_final =
 
 .PHONY: FORCE
@@ -73,11 +75,12 @@ build/ete_$(1)/stamps/place.done: build/ete_$(1)/stamps/place.inputs build/ete_$
 	$$(ORFS_$(1)) do-place
 	touch $$@
 
-# Clock tree, global route, detailed route with filler cells, then the final report and GDS
-.PHONY: $(1)-cts $(1)-grt $(1)-route $(1)-final
+# Clock tree, global route, detailed route with filler cells, the last repair, then the final report and GDS
+.PHONY: $(1)-cts $(1)-grt $(1)-route $(1)-eco $(1)-final
 $(1)-cts: build/ete_$(1)/stamps/cts.done
 $(1)-grt: build/ete_$(1)/stamps/grt.done
 $(1)-route: build/ete_$(1)/stamps/route.done
+$(1)-eco: build/ete_$(1)/stamps/eco.done
 $(1)-final: build/ete_$(1)/stamps/final.done
 
 build/ete_$(1)/stamps/cts.done: build/ete_$(1)/stamps/cts.inputs build/ete_$(1)/stamps/place.done
@@ -92,7 +95,12 @@ build/ete_$(1)/stamps/route.done: build/ete_$(1)/stamps/route.inputs build/ete_$
 	$$(ORFS_$(1)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $$@
 
-build/ete_$(1)/stamps/final.done: build/ete_$(1)/stamps/final.inputs build/ete_$(1)/stamps/route.done
+# The last repair on extracted parasitics reads the routed database and writes 5_route.odb anew
+build/ete_$(1)/stamps/eco.done: build/ete_$(1)/stamps/eco.inputs build/ete_$(1)/stamps/route.done
+	$$(ORFS_$(1)) run RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	touch $$@
+
+build/ete_$(1)/stamps/final.done: build/ete_$(1)/stamps/final.inputs build/ete_$(1)/stamps/eco.done
 	$$(ORFS_$(1)) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 	$$(ORFS_$(1)) do-gds
 	touch $$@
