@@ -1,5 +1,5 @@
 // Per-port frame counters: a discard and an edit counter for each of the 32 ports, 32 bits,
-// wrapping. Each slice has its own incrementer, since it gives at most one event a cycle.
+// wrapping. Every counter has its own incrementer and loads only when its slice's event names it.
 // A read returns the counter as it stood in the cycle before the request reached us, so we
 // take back an increment that landed in that cycle.
 module ete_counters (
@@ -23,11 +23,10 @@ module ete_counters (
   logic [3:0]        last_valid;
   logic [3:0][3:0]   last_index;
 
-  // increment, one read-modify-write per slice
+  // increment
   for (genvar s = 0; s < 4; s++) begin : g_slice
     logic        increment;
     logic [3:0]  index;
-    logic [31:0] next;
 
     // The events are registered again beside the counters, because the spine register that
     // feeds them can lie up to 4.5 mm away and the select and add need most of the cycle.
@@ -42,8 +41,6 @@ module ete_counters (
     always_ff @(posedge clk) begin
       index <= {evt_port[s], evt_edit[s]};
     end
-
-    assign next = count[16*s + int'(index)] + 32'd1;
 
     for (genvar k = 0; k < 16; k++) begin : g_counter
       logic        load;
@@ -60,11 +57,13 @@ module ete_counters (
         .gclk    (counter_clk)
       );
 
+      // A shared incrementer behind a 16-way select took 7.8 ns of the period, with its result
+      // spread over 512 registers.
       always_ff @(posedge counter_clk or negedge rst_n) begin
         if (!rst_n) begin
           value <= 32'd0;
         end else begin
-          value <= next;
+          value <= value + 32'd1;
         end
       end
 
