@@ -76,7 +76,12 @@ export SCAN_CELLS = sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfr
 export SCAN_SYNC_FIRST = *u_stage1
 export POST_FLOORPLAN_TCL = $(COMMON_DIR)/scan_replace.tcl
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/reset_pipe.tcl
+# Width of the block of receiving registers at the spine's west end
+export RECEIVE_BLOCK_WIDTH = 120.0
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(COMMON_DIR)/scan_stitch.tcl
+
+# Wire parasitics at sign-off's corners (slow and fast capacitance factors)
+export LAYER_PARASITICS_FILE = $(COMMON_DIR)/layer_rc.tcl
 
 # Placement
 export PLACE_DENSITY = 0.60
@@ -90,11 +95,22 @@ export POST_RESIZE_TCL = $(COMMON_DIR)/resize.tcl
 export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/place.tcl
 
 # Clock tree
+# core_clk gets a trunk of placed buffers along the spine with a tap for each group of sinks, and the tree
+# builder works only below the taps. The taps are then delayed to the latest group.
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(COMMON_DIR)/cts.tcl
+export PRE_CTS_TCL = $(FLOW_DIR)/clock_trunk.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/clock_balance.tcl
+export TRUNK_CELL = sg13g2_buf_16
+export TRUNK_SPACING = 400
+export TAP_CELL = sg13g2_buf_8
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
+# Delay cells for the taps, with a first guess of their step at the slow corner in ns
+export BALANCE_CELLS = sg13g2_dlygate4sd3_1 0.6 sg13g2_buf_2 0.12
+export BANK_CLOCK_LEAD = 0.5
 export HOLD_SLACK_MARGIN = 0.05
+# Placement estimates read long paths 0.4 to 0.7 ns better than global route does
+export SETUP_SLACK_MARGIN = 0.2
 
 # Routing
 export MIN_ROUTING_LAYER = Metal2
