@@ -20,6 +20,9 @@ ORFS_top = $(ORFS) DESIGN_CONFIG=flow/ete_top/config.mk WORK_HOME=build/ete_top 
   SLICE_VIEWS=build/ete_slice/views
 SLICE_RESULTS = build/ete_slice/results/ihp-sg13g2/ete_slice/base
 TOP_RESULTS = build/ete_top/results/ihp-sg13g2/ete_top/base
+# The last repair's variant holds the final database, GDS and views
+SLICE_FINAL = build/ete_slice/results/ihp-sg13g2/ete_slice/eco
+TOP_FINAL = build/ete_top/results/ihp-sg13g2/ete_top/eco
 
 # Run-time copy of the SRAM views: the kit states the read data's max_capacitance in the wrong unit
 SRAM = RM_IHPSG13_1P_512x64_c2_bm_bist
@@ -29,23 +32,23 @@ build/kit/%.lib: $(FLOW_HOME)/platforms/ihp-sg13g2/lib/%.lib
 	sed 's/max_capacitance *: *"6.4e-14"/max_capacitance : 0.064/' $< > $@
 
 # Stage inputs
-COMMON = flow/common/tracks.tcl flow/common/fastroute.tcl flow/common/tapcell.tcl
+COMMON = flow/common/tracks.tcl flow/common/fastroute.tcl flow/common/tapcell.tcl flow/common/layer_rc.tcl
 slice_synth = $(SLICE_RTL) flow/ete_slice/config.mk sdc/ete_slice_flow.sdc sdc/ete_slice_ports.tcl
 slice_floorplan = $(COMMON) flow/common/scan_replace.tcl $(filter-out %/targets.tcl,$(wildcard flow/ete_slice/*.tcl))
 slice_place = flow/common/scan_stitch.tcl flow/common/ties.tcl flow/common/resize.tcl flow/common/place.tcl
 slice_cts = flow/common/cts.tcl
 slice_grt = flow/common/fastroute.tcl flow/common/route.tcl flow/common/grt_repair.tcl
 slice_route =
-slice_eco = flow/common/eco.tcl
+slice_eco = flow/common/eco.tcl flow/common/extract.tcl
 slice_final =
-slice_views = flow/common/abstract.tcl
+slice_views = flow/common/abstract.tcl flow/common/extract.tcl
 top_synth = $(TOP_RTL) flow/ete_top/config.mk sdc/ete_top_flow.sdc sdc/ete_top_ports.tcl build/ete_slice/stamps/views.done
 top_floorplan = $(COMMON) flow/common/scan_replace.tcl $(filter-out %/targets.tcl,$(wildcard flow/ete_top/*.tcl))
 top_place = flow/common/scan_stitch.tcl flow/common/ties.tcl flow/common/resize.tcl flow/common/place.tcl
 top_cts = flow/common/cts.tcl
 top_grt = flow/common/fastroute.tcl flow/common/route.tcl flow/common/grt_repair.tcl
 top_route =
-top_eco = flow/common/eco.tcl
+top_eco = flow/common/eco.tcl flow/common/extract.tcl
 top_final =
 
 .PHONY: FORCE
@@ -95,14 +98,17 @@ build/ete_$(1)/stamps/route.done: build/ete_$(1)/stamps/route.inputs build/ete_$
 	$$(ORFS_$(1)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $$@
 
-# The last repair on extracted parasitics reads the routed database and writes 5_route.odb anew
+# The last repair on extracted parasitics reads the routed database and writes its placement as the clock-tree
+# database of the variant "eco", which is then routed from the start; the final stage works on the variant
 build/ete_$(1)/stamps/eco.done: build/ete_$(1)/stamps/eco.inputs build/ete_$(1)/stamps/route.done
+	rm -rf $$($(shell echo $(1) | tr a-z A-Z)_FINAL)
 	$$(ORFS_$(1)) run RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$$(ORFS_$(1)) FLOW_VARIANT=eco do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $$@
 
 build/ete_$(1)/stamps/final.done: build/ete_$(1)/stamps/final.inputs build/ete_$(1)/stamps/eco.done
-	$$(ORFS_$(1)) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
-	$$(ORFS_$(1)) do-gds
+	$$(ORFS_$(1)) FLOW_VARIANT=eco do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$$(ORFS_$(1)) FLOW_VARIANT=eco do-gds
 	touch $$@
 
 # Cell counts and standard-cell area of one stage's database
@@ -116,7 +122,8 @@ $(1)-count:
 TIMING_STAGE ?= 3_place
 $(1)-timing:
 	for mode in func shift; do \
-	  $$(ORFS_$(1)) run RUN_SCRIPT=flow/common/report_timing.tcl RUN_LOG_NAME_STEM=$$(TIMING_STAGE)_timing_$$$$mode \
+	  $$(ORFS_$(1)) $$(if $$(filter 6_final,$$(TIMING_STAGE)),FLOW_VARIANT=eco) run RUN_SCRIPT=flow/common/report_timing.tcl \
+	    RUN_LOG_NAME_STEM=$$(TIMING_STAGE)_timing_$$$$mode \
 	    TIMING_MODE=$$$$mode TIMING_STAGE=$$(TIMING_STAGE) || exit 1; \
 	done
 
@@ -133,7 +140,8 @@ KIT_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef
 picture_lefs = $(KIT_LEF)/sg13g2_tech.lef $(KIT_LEF)/sg13g2_stdcell.lef $(KIT_LEF)/$(SRAM).lef
 .PHONY: slice-picture top-picture
 slice-picture top-picture: %-picture:
-	echo "read_db $($(shell echo $* | tr a-z A-Z)_RESULTS)/$(PICTURE_STAGE).odb; write_def build/ete_$*/$(PICTURE_STAGE).def" | \
+	echo "read_db $($(shell echo $* | tr a-z A-Z)_$(if $(filter 6_final,$(PICTURE_STAGE)),FINAL,RESULTS))/$(PICTURE_STAGE).odb; \
+	  write_def build/ete_$*/$(PICTURE_STAGE).def" | \
 	  openroad -no_init -no_splash -exit
 	klayout -zz -r scripts/layout_image.py -rd def=build/ete_$*/$(PICTURE_STAGE).def -rd png=runs/ete_$*_$(PICTURE_STAGE).png \
 	  -rd width=$(if $(filter top,$*),1400,700) \
@@ -155,7 +163,8 @@ build/ete_slice/stamps/views.done: build/ete_slice/stamps/views.inputs build/ete
   build/ete_slice/stamps/$(view_source).done
 	mkdir -p build/ete_slice/views
 	for corner in slow typ fast; do \
-	  $(ORFS_slice) run RUN_SCRIPT=flow/common/abstract.tcl RUN_LOG_NAME_STEM=$(SLICE_VIEW_STAGE)_abstract_$$corner \
+	  $(ORFS_slice) $(if $(filter 6_final,$(SLICE_VIEW_STAGE)),FLOW_VARIANT=eco) run RUN_SCRIPT=flow/common/abstract.tcl \
+	    RUN_LOG_NAME_STEM=$(SLICE_VIEW_STAGE)_abstract_$$corner \
 	    VIEW_CORNER=$$corner VIEW_STAGE=$(SLICE_VIEW_STAGE) VIEW_DIR=build/ete_slice/views || exit 1; \
 	done
 	sha256sum build/ete_slice/views/*.lib build/ete_slice/views/*.lef > $@

@@ -10,8 +10,8 @@ KIT_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 FLAT_SOURCE ?= signoff
 FLAT_MODES ?= func shift
 FLAT_CORNERS ?= slow fast
-FLAT_SLICE_ODB ?= $(SLICE_RESULTS)/6_final.odb
-FLAT_TOP_ODB ?= $(TOP_RESULTS)/6_final.odb
+FLAT_SLICE_ODB ?= $(SLICE_FINAL)/6_final.odb
+FLAT_TOP_ODB ?= $(TOP_FINAL)/6_final.odb
 
 flat_libs_slow = $(KIT_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib build/kit/$(SRAM)_slow_1p08V_125C.lib
 flat_libs_fast = $(KIT_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib build/kit/$(SRAM)_fast_1p32V_m55C.lib
@@ -73,10 +73,10 @@ flat-timing-bad: flat-views $(SRAM_VIEWS)
 	  || (echo "bad case: flat timing failed without the expected hold misses"; exit 1)
 
 # Strip checks
-STRIP_SLICE_ODB ?= $(SLICE_RESULTS)/6_final.odb
-STRIP_TOP_ODB ?= $(TOP_RESULTS)/6_final.odb
-STRIP_SLICE_GDS ?= $(SLICE_RESULTS)/6_final.gds
-STRIP_TOP_GDS ?= $(TOP_RESULTS)/6_final.gds
+STRIP_SLICE_ODB ?= $(SLICE_FINAL)/6_final.odb
+STRIP_TOP_ODB ?= $(TOP_FINAL)/6_final.odb
+STRIP_SLICE_GDS ?= $(SLICE_FINAL)/6_final.gds
+STRIP_TOP_GDS ?= $(TOP_FINAL)/6_final.gds
 strip_run = STRIP_SLICE_ODB=$(1) STRIP_TOP_ODB=$(2) STRIP_SLICE_GDS=$(3) STRIP_TOP_GDS=$(4) \
   STRIP_LAYER_MAP=$(KIT_DIR)/sg13g2.map openroad -python -no_splash -exit scripts/strip_check.py 2>&1 \
   | grep -v 'ORD-0039\|swig/python detected' > $(5); status=$${PIPESTATUS[0]}; cat $(5); \

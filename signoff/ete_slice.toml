@@ -3,8 +3,8 @@ design = "designs/ete_slice.json"
 
 [files]
 synth = "build/ete_slice/results/ihp-sg13g2/ete_slice/base/1_2_yosys.v"
-odb = "build/ete_slice/results/ihp-sg13g2/ete_slice/base/6_final.odb"
-gds = "build/ete_slice/results/ihp-sg13g2/ete_slice/base/6_final.gds"
+odb = "build/ete_slice/results/ihp-sg13g2/ete_slice/eco/6_final.odb"
+gds = "build/ete_slice/results/ihp-sg13g2/ete_slice/eco/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"

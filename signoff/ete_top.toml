@@ -3,8 +3,8 @@ design = "designs/ete_top.json"
 
 [files]
 synth = "build/ete_top/results/ihp-sg13g2/ete_top/base/1_2_yosys.v"
-odb = "build/ete_top/results/ihp-sg13g2/ete_top/base/6_final.odb"
-gds = "build/ete_top/results/ihp-sg13g2/ete_top/base/6_final.gds"
+odb = "build/ete_top/results/ihp-sg13g2/ete_top/eco/6_final.odb"
+gds = "build/ete_top/results/ihp-sg13g2/ete_top/eco/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
@@ -20,7 +20,7 @@ sdc = ["sdc/ete_top_shift.sdc"]
 [[macro]]
 name = "ete_slice"
 lef = "build/ete_slice/views/ete_slice.lef"
-gds = "build/ete_slice/results/ihp-sg13g2/ete_slice/base/6_final.gds"
+gds = "build/ete_slice/results/ihp-sg13g2/ete_slice/eco/6_final.gds"
 lib = { slow = "build/ete_slice/views/ete_slice_slow.lib", typical = "build/ete_slice/views/ete_slice_typ.lib", fast = "build/ete_slice/views/ete_slice_fast.lib" }
 
 # Scan: 20% of the period for the tester

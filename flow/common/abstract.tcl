@@ -12,14 +12,15 @@ foreach lib $::env([string toupper $corner]_LIB_FILES) {
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 # From the tree on, clocks are propagated, so the arcs carry the insertion delay; a routed block is timed
-# on its extracted wires
+# on its wires extracted at the view's corner
 set port_drivers 0
 if {![string match 3_* $stage]} {
   set ::clock_tree_built 1
 }
 read_sdc $::env(FLOW_SDC)
-if {[file exists $::env(RESULTS_DIR)/$stage.spef]} {
-  read_spef $::env(RESULTS_DIR)/$stage.spef
+if {$stage eq "6_final"} {
+  source $::env(COMMON_DIR)/extract.tcl
+  read_spef [extract_corner 6_final_view $corner]
 } else {
   estimate_parasitics -placement
 }

@@ -4,8 +4,11 @@
 # once routed, where placement saw far less, and missed setup by 1.5 ns on their slew alone. Only design
 # rules are repaired here. A setup repair after it gained 0.06 ns and left the incremental route congested,
 # and the flow's own repair also spent nine minutes on hold, which stays with the repair after the tree.
+# Routed nets at the SRAM pins came out up to 65% over the capacitance and 40% over the slew that this repair
+# had seen, so it keeps 20% in hand. The same margins at placement added 770 buffers, and the slice's global
+# route then overflowed over the macros.
 estimate_parasitics -global_routing
-repair_design_helper
+repair_design -slew_margin 20 -cap_margin 20 -match_cell_footprint -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt

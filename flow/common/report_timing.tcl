@@ -15,7 +15,7 @@ foreach corner {slow fast} {
   }
 }
 read_db $::env(RESULTS_DIR)/$stage.odb
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(COMMON_DIR)/layer_rc.tcl
 
 if {![string match 3_* $stage]} {
   set ::clock_tree_built 1
@@ -24,8 +24,11 @@ sta::redirect_string_begin
 read_sdc sdc/${design}_$mode.sdc
 set sdc_log [sta::redirect_string_end]
 puts $sdc_log
-if {[file exists $::env(RESULTS_DIR)/$stage.spef]} {
-  read_spef $::env(RESULTS_DIR)/$stage.spef
+if {$stage eq "6_final"} {
+  source $::env(COMMON_DIR)/extract.tcl
+  foreach corner {slow fast} {
+    read_spef -corner $corner [extract_corner 6_final_timing $corner]
+  }
 } else {
   estimate_parasitics -placement
 }

@@ -66,6 +66,9 @@ export SCAN_SYNC_FIRST = *u_stage1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(COMMON_DIR)/scan_stitch.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
 
+# Wire parasitics at sign-off's corners (slow and fast capacitance factors)
+export LAYER_PARASITICS_FILE = $(COMMON_DIR)/layer_rc.tcl
+
 # Placement
 export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 0
@@ -85,6 +88,8 @@ export POST_CTS_TCL = $(COMMON_DIR)/cts.tcl
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 export HOLD_SLACK_MARGIN = 0.05
+# Placement estimates read the long configuration paths 0.4 to 0.7 ns better than global route did
+export SETUP_SLACK_MARGIN = 0.2
 
 # Routing
 export MIN_ROUTING_LAYER = Metal2

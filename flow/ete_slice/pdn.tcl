@@ -21,5 +21,7 @@ add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 # The SRAMs stand turned, so their Metal4 supply pins run east-west, parallel to Metal5, and Metal5 straps
 # would meet them only in slivers (PDN-0110). The core grid's TopMetal1 straps cross them instead, joined
 # by stacked vias; straps of the macro grid's own would break the slice's single strap pitch.
+# Each crossing gets one cut per via layer. Full via arrays left Metal5 landings of 2.2 by 2.8 um every 3.7 um
+# down each strap, and the wires from the east logic to the west-facing way overflowed global routing there.
 define_pdn_grid -name sram -macro -cells $::env(SRAM) -grid_over_boundary
-add_pdn_connect -grid sram -layers {Metal4 TopMetal1}
+add_pdn_connect -grid sram -layers {Metal4 TopMetal1} -max_rows 1 -max_columns 1
