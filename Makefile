@@ -94,8 +94,11 @@ build/ete_$(1)/stamps/grt.done: build/ete_$(1)/stamps/grt.inputs build/ete_$(1)/
 	$$(ORFS_$(1)) do-5_1_grt
 	touch $$@
 
+# Detailed routing stops after 30 iterations: the slice converged by the 21st, and two spacing faults beside a
+# clock net's wider spacing once held it to the end of the stock 64 for over half an hour
+ROUTE_LIMIT = DETAILED_ROUTE_END_ITERATION=30
 build/ete_$(1)/stamps/route.done: build/ete_$(1)/stamps/route.inputs build/ete_$(1)/stamps/grt.done
-	$$(ORFS_$(1)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$$(ORFS_$(1)) $$(ROUTE_LIMIT) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $$@
 
 # The last repair on extracted parasitics reads the routed database and writes its placement as the clock-tree
@@ -103,7 +106,7 @@ build/ete_$(1)/stamps/route.done: build/ete_$(1)/stamps/route.inputs build/ete_$
 build/ete_$(1)/stamps/eco.done: build/ete_$(1)/stamps/eco.inputs build/ete_$(1)/stamps/route.done
 	rm -rf $$($(shell echo $(1) | tr a-z A-Z)_FINAL)
 	$$(ORFS_$(1)) run RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
-	$$(ORFS_$(1)) FLOW_VARIANT=eco do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$$(ORFS_$(1)) FLOW_VARIANT=eco $$(ROUTE_LIMIT) do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $$@
 
 build/ete_$(1)/stamps/final.done: build/ete_$(1)/stamps/final.inputs build/ete_$(1)/stamps/eco.done
@@ -168,6 +171,11 @@ build/ete_slice/stamps/views.done: build/ete_slice/stamps/views.inputs build/ete
 	    VIEW_CORNER=$$corner VIEW_STAGE=$(SLICE_VIEW_STAGE) VIEW_DIR=build/ete_slice/views || exit 1; \
 	done
 	sha256sum build/ete_slice/views/*.lib build/ete_slice/views/*.lef > $@
+
+# IR-drop feed points of the top, where the assumed TopMetal2 straps cross its TopMetal1 straps
+.PHONY: power-sources
+power-sources:
+	openroad -python -no_splash -exit scripts/power_sources.py $(TOP_RESULTS)/2_floorplan.odb signoff/ete_top.toml
 
 # Floorplan check against a known bad case: the check must fail and name every fault
 .PHONY: check-floorplan-bad

@@ -28,13 +28,17 @@ Power
 -----
 
 The block's supply pins are vertical TopMetal1 straps, 2.2 um wide, VDD and VSS alternating at a pitch of 74.24 um. The
-slices' straps lie exactly under the top's. Inside, Metal1 rails join the straps through via stacks, and the SRAMs get
-horizontal Metal5 straps across their Metal4 supply pins.
+slices' straps lie exactly under the top's. Inside, Metal1 rails join the straps through via stacks. The top's
+membership banks get horizontal Metal5 straps across their Metal4 supply pins. In the slices the translation macros
+stand turned, so their Metal4 supply pins run east-west and the TopMetal1 straps join them directly, with one cut per
+via layer at each crossing.
 
-The chip's grid is assumed to run horizontal TopMetal2 straps over the block, a VDD and a VSS strap every 200 um. The
-block is fed only where those straps cross its TopMetal1 straps, and the top's IR-drop analysis takes exactly those
-crossings as its sources. A coarser TopMetal2 pitch needs a new analysis. The 3% static IR-drop limit of each rail is
-shared as 1.5% in the slice and 1.5% in the top, because the drops of the two levels add.
+The chip's grid is assumed to run horizontal TopMetal2 straps over the block, a VDD and a VSS strap every 200 um, VDD at
+y = 50 + 200k um and VSS at y = 150 + 200k um from the die's south edge. The block is fed only where those straps cross
+its TopMetal1 straps, and the top's IR-drop analysis takes exactly those crossings as its sources (about 580 a rail,
+written into the top's sign-off configuration by ``scripts/power_sources.py``). A coarser TopMetal2 pitch needs a new
+analysis. The 3% static IR-drop limit of each rail is shared as 1.5% in the slice and 1.5% in the top, because the
+drops of the two levels add.
 
 Clocks and resets
 -----------------

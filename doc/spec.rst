@@ -233,8 +233,9 @@ from north to south. The plan first stacked the macros flat at the north end; th
 270 um of the slice's width or TopMetal1 over the macros, and global routing did not converge (run record
 slice-07).
 
-The grid has Metal1 rails, horizontal Metal5 straps that cross the macros' vertical Metal4 supply pins, and vertical
-TopMetal1 straps, which are the block's supply pins. TopMetal2 is left to the chip's power. The slice's TopMetal1 straps
+The grid has Metal1 rails and vertical TopMetal1 straps, which are the block's supply pins. The turned macros' Metal4
+supply pins run east-west under the straps, which join them with one cut per via layer; full via arrays there took
+so much of Metal5 that the wires crossing way 1 overflowed global routing. TopMetal2 is left to the chip's power. The slice's TopMetal1 straps
 lie on the top's pitch, so that the top's straps overlap them. The 3% static IR-drop limit is shared as 1.5% in the
 slice and 1.5% in the top.
 

@@ -21,3 +21,12 @@ slice-14,ete_slice,rtl 44e6e55,3_place,-0.067,-0.2,-0.124,,,438270,19108,slice-0
 slice-15,ete_slice,rtl 44e6e55,4_cts,-0.616,-2.6,0.027,,,534762,21741,slice-07-turned-macros.rst
 slice-16,ete_slice,rtl 44e6e55,5_1_grt,-0.435,-10.7,-0.007,0,,535188,21816,slice-07-turned-macros.rst
 slice-17,ete_slice,rtl 44e6e55,5_2_route (stopped),,,,0,78,535188,21816,slice-07-turned-macros.rst
+slice-18,ete_slice,rtl 44e6e55,6_final,-0.737,-2.2,-0.001,0,0,,,slice-08-first-gds.rst
+slice-19,ete_slice,rtl ee63745,5_1_grt,-0.806,-12.2,-0.124,0,,,22160,slice-08-first-gds.rst
+slice-20,ete_slice,rtl ee63745,5_1_grt (failed),,,,15,,,22656,slice-08-first-gds.rst
+slice-21,ete_slice,rtl ee63745,5_1_grt (failed),,,,9,,,22160,slice-08-first-gds.rst
+slice-22,ete_slice,rtl ee63745,5_1_grt,-0.220,-3.1,-0.085,0,,,,slice-08-first-gds.rst
+top-06,ete_top,rtl 44e6e55,4_cts,-0.750,-1.3,-0.017,,,445622,20884,top-05-clock-trunk.rst
+top-07,ete_top,rtl 44e6e55,5_1_grt,-0.971,-116.5,-0.346,0,,450477,21268,top-05-clock-trunk.rst
+top-08,ete_top,rtl 21349dd,4_cts,-0.547,-22.5,-0.010,,,,,top-05-clock-trunk.rst
+top-09,ete_top,rtl 21349dd,5_1_grt,-0.271,-14.8,-0.564,0,,,,top-05-clock-trunk.rst
