@@ -111,7 +111,7 @@ build/ete_$(1)/stamps/eco.done: build/ete_$(1)/stamps/eco.inputs build/ete_$(1)/
 
 build/ete_$(1)/stamps/final.done: build/ete_$(1)/stamps/final.inputs build/ete_$(1)/stamps/eco.done
 	$$(ORFS_$(1)) FLOW_VARIANT=eco do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
-	$$(ORFS_$(1)) FLOW_VARIANT=eco do-gds
+	$$(ORFS_$(1)) FLOW_VARIANT=eco $$(gds_$(1)) do-gds
 	touch $$@
 
 # Cell counts and standard-cell area of one stage's database
@@ -134,6 +134,10 @@ $(1)-check: $(1)-place
 	$$(ORFS_$(1)) run RUN_SCRIPT=scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=3_check_floorplan \
 	  CHECK_TARGETS=flow/ete_$(1)/targets.tcl CHECK_ODB=$$($(shell echo $(1) | tr a-z A-Z)_RESULTS)/3_place.odb
 endef
+# The top's GDS takes the routed slice's
+gds_slice =
+gds_top = ADDITIONAL_GDS="$(FLOW_HOME)/platforms/ihp-sg13g2/gds/$(SRAM).gds $(SLICE_FINAL)/6_final.gds"
+build/ete_top/stamps/final.done: build/ete_slice/stamps/final.done
 $(eval $(call stages,slice))
 $(eval $(call stages,top))
 

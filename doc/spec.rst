@@ -259,3 +259,28 @@ macro clock to read register      about 6.5 ns of read, about 1.4 ns left after 
 spine stage                       up to 4.5 mm of buffered wire in one cycle, about 1.6 ns
 APB pins                          10 ns of the 20 ns period each way
 ================================= ================================================================================
+
+Die outline at RTL freeze
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The outline above was sized from the plan's estimates. The first routed databases of both levels are larger:
+
+======================================= ==================== ====================
+Item                                    Area                 Source
+======================================= ==================== ====================
+top's standard cells                    0.478 mm2            top, final database
+membership banks (8)                    1.201 mm2            kit
+slice standard cells (4 x 0.546)        2.184 mm2            slice, final database
+translation macros (8)                  1.201 mm2            kit
+all cells and macros                    5.063 mm2
+======================================= ==================== ====================
+
+On the present core of 8.503 mm2 that is 59.6%. For 53% the core needs 5.063 / 0.53 = 9.55 mm2, which at 4.5:1 is
+6.557 mm by 1.457 mm, or a die of 6.58 mm by 1.48 mm with the 10 um core margin.
+
+The floorplan cannot take any width, because the slices' pitch must stay a whole number of 74.24 um strap
+pitches, and the west block's two columns of banks keep slice 0 at x = 1774.56 um. We therefore propose slices one
+strap pitch wider and 80 um taller, 1148.48 um by 1320 um, at a pitch of 16 x 74.24 = 1187.84 um with the same
+39.36 um channel, 34.02 um above the south edge and under the same 126 um spine. The die becomes 1774.56 + 4 x
+1187.84 - 39.36 + 10.40 = 6497 um wide and 34.02 + 1320 + 126 = 1480 um tall (4.4:1). Its core of 9.456 mm2 is
+53.5% used, and each slice's own core is 57.7% used (0.846 mm2 of 1.467 mm2).
