@@ -29,12 +29,22 @@ Record                                 Decision
 ``slice-07-turned-macros.rst``         translation macros upright side by side, pins facing
                                        a shared channel; TopMetal1 straps over them
 ``top-04-clock-tree.rst``              the top's tree needs a trunk of its own along the spine
+``top-05-clock-trunk.rst``             a trunk of buf_16 cells along the spine with delayed
+                                       taps; spine registers locked over the slices' pins
+``slice-08-first-gds.rst``             sign-off's capacitance factors in every estimate, the
+                                       remap row registered with the plan, single-cut macro
+                                       straps, the last repair and its re-route
+``top-06-first-route.rst``             the top to GDS; its first sign-off findings
 =====================================  =====================================================
 
 Runs marked stand-in used a throwaway netlist with the real ports and macros, built outside the
 repository, to bring up the flow before the RTL was committed; their figures say nothing of the design.
 
-``ete_top_3_place.png`` shows the placed top: the membership banks in two columns at the west, with the
+Rows from slice-18 on read sign-off's capacitance factors where they name the stage ``6_final``: the
+setup and hold figures of slice-23, slice-24 and top-10 are ``signoff run``'s own. Rows 5_1_grt and 4_cts
+are the flow's reports in its implementation constraints, where scan enable is left free.
+
+``ete_top_6_final.png`` shows the routed top (run top-10). ``ete_top_3_place.png`` shows the placed top: the membership banks in two columns at the west, with the
 APB slave, registers and counters in the band between the pairs, the spine along the north edge and the
 four slice abstracts under it. ``ete_slice_3_place.png`` shows the placed slice: the translation macros
 standing side by side at the west under the parser band, their pins facing the channel between them, and

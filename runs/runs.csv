@@ -30,3 +30,6 @@ top-06,ete_top,rtl 44e6e55,4_cts,-0.750,-1.3,-0.017,,,445622,20884,top-05-clock-
 top-07,ete_top,rtl 44e6e55,5_1_grt,-0.971,-116.5,-0.346,0,,450477,21268,top-05-clock-trunk.rst
 top-08,ete_top,rtl 21349dd,4_cts,-0.547,-22.5,-0.010,,,,,top-05-clock-trunk.rst
 top-09,ete_top,rtl 21349dd,5_1_grt,-0.271,-14.8,-0.564,0,,,,top-05-clock-trunk.rst
+slice-23,ete_slice,rtl ee63745,6_final (base),-0.455,,-0.038,0,1,546360,22302,slice-08-first-gds.rst
+slice-24,ete_slice,rtl ee63745,6_final (eco),-1.441,-6.8,0.010,0,0,548308,,slice-08-first-gds.rst
+top-10,ete_top,rtl 21349dd,6_final (eco),-0.565,-1.4,-0.045,0,,478200,23980,top-06-first-route.rst

@@ -75,5 +75,35 @@ So the repaired placement is written, without signal wires, as the clock-tree da
 ``eco``, and the flow routes that variant from global route on. The variant holds the final database, GDS
 and views.
 
-Not yet done at the time of this record: the figures of the repaired and re-routed slice, and a whole
-``signoff run`` on it.
+Whole sign-off run
+------------------
+
+Before the last repair, the routed slice (slice-23, judged by a trial run) read -0.455 ns of setup on 17
+endpoints and -0.038 ns of hold on 16 SRAM inputs, with one Metal2 short beside a clock net that the router
+had left after its 30 iterations. The repaired variant routed clean, and the whole ``signoff run`` of
+``signoff/ete_slice.toml`` on it (slice-24, recorded in ``runs/signoff.csv``) ended::
+
+  SIGNOFF OPEN ete_slice (not signed off): 25 passed; open: slack, clocks, electrical
+
+DRC, LVS, routing, antennas, grid, IR drop, power, equivalence, gate simulation, crossings and the constraint
+checks pass. Hold passes (+0.010 ns). Setup did not hold up through the second route::
+
+  fail setup/func/slow_1p08V_125C: -1.4406 ns (at least 0), u_decision/plan_source_q[1]$_DFF_P_/Q to
+  u_decision/build_edit_q[0]$_DFF_P_/D; 11 of 10180 endpoints miss, by 6.804 ns in all
+     1  202.6627    1.8910    1.8017    7.6565 v u_decision/_3021_/Y (sg13g2_nand2_1)
+
+The new route put 0.2 pF on a ``nand2_1`` in the build stage, which no repair saw. Sizing the routed slice had
+reached +0.007 ns, so the repair must keep the routed wires (the incremental route that failed above), or the
+build stage must lose logic. The other open items are 11 read-data pins of way 1 over their 64 fF (95 fF at
+worst) and 4 gated register-block clock pins at 234 ps of slew at the typical corner, against 150 ps.
+
+=============================  ====================  ====================
+Slice, routed                  before last repair    after, re-routed
+=============================  ====================  ====================
+Setup (sign-off, slow)         -0.455 ns             -1.441 ns
+Hold (sign-off, fast)          -0.038 ns             +0.010 ns
+Routing faults                 1 short               0
+SRAM pins over capacitance     11                    11
+=============================  ====================  ====================
+
+``ete_slice_6_final.png`` shows the routed slice.

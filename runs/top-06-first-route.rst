@@ -34,5 +34,20 @@ grid, routing, antenna, equivalence, corners and parasitics, and found:
   (``feeds scan_out[20]``). The chain stitcher moves one such stage away from the chain's end, and the APB
   chain has several at its end.
 
-Not done in this run: DRC and LVS of the merged layout, the top with the routed slice's views, and flat timing
-across the levels.
+The whole run of the top (top-10) was then made with the views of the routed slice before its last repair.
+It adds these findings:
+
+- LVS: 15 places where a top wire touches the slice's inner Metal2 or Metal3 at its edge, because the top was
+  routed against the clock-tree LEF, whose obstructions differ from the routed slice's (``macros`` fails on the
+  same difference);
+- clock slew at the typical corner: 369 ps against 150 ps on 10 spine register clock pins behind the taps'
+  delay cells;
+- IR drop 0.74% (8.9 mV), fed only at the 574 (VDD) and 585 (VSS) crossings with the assumed TopMetal2 straps;
+  power 23.1 mW on the workload;
+- gate simulation, equivalence with the RTL, power and the constraint checks pass.
+
+DRC of the merged layout (four KLayout decks of about 8 GB each) had run for about 90 minutes without a result
+when the run was stopped, so it is not judged here. Flat timing across the levels on sign-off's netlists and
+parasitics found no failing path between the levels; the slices' own setup misses (-1.440 ns) and the top's
+(-0.565 ns) appear as they do at each level, and hold misses by 0.029 ns on 4 endpoints at the fast corner, 2 of
+them from the ports into ``u_slice0``.

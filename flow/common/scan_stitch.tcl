@@ -61,10 +61,15 @@ foreach {clock chains} $::env(SCAN_CHAINS) {
     set order [concat [serpentine [lrange $members 0 [expr {$middle - 1}]] decreasing] \
                       [serpentine [lrange $members $middle end] increasing]]
 
-    # A synchronizer's first stage never drives scan_out
-    set tail [lindex $order end 0]
-    if {[string match $::env(SCAN_SYNC_FIRST) [$tail getName]]} {
+    # A synchronizer's first stage never drives scan_out. Every such stage at the chain's end moves to its start,
+    # since the APB chain ended on several.
+    set moved 0
+    while {$moved < [llength $order] && [string match $::env(SCAN_SYNC_FIRST) [[lindex $order end 0] getName]]} {
       set order [linsert [lrange $order 0 end-1] 0 [lindex $order end]]
+      incr moved
+    }
+    if {$moved == [llength $order]} {
+      error "scan_stitch: a chain of $clock holds only synchronizer first stages"
     }
 
     set chain [lindex $chains $band]

@@ -8,49 +8,68 @@ tag stack at line rate while the frame streams from the buffer manager (north) t
 hardened once and placed four times; the design holds 16 SRAM macros. The same RTL is synthesized on sky130 as the
 reference.
 
-![Placed top level: membership banks at the west, the spine along the north edge, four slices](runs/ete_top_3_place.png)
+![Routed top level: membership banks at the west, the spine along the north edge, four slices (run top-10)](runs/ete_top_6_final.png)
 
-**The design is not signed off.** Both levels are placed on the designed floorplan. The slice has a clock tree, a global route
-without overflow and a detailed route that reached no violations before antenna repair; its final re-route, the top's
-clock tree and routing, GDS and the whole sign-off run are open. Every open item is listed in `signoff/pending`. The figures below come from commit 0c7b957 and the runs that
-the table names (`runs/runs.csv`).
+**The design is not signed off.** Both levels now run from RTL to GDS, and `signoff run` has judged both. The
+slice's whole run passes every check but setup slack, the SRAM pins' capacitance and slew, and the clock slew at the
+typical corner (run slice-24). The top's run on its first final database passes placement, grid, routing, antenna,
+equivalence, constraints and the function checks, and misses setup, hold, electrical limits, one crossing and its
+edges against the routed slice, because it was built on the slice's clock-tree views (run top-10). Every open item
+is in `signoff/pending`. The figures below come from commit be73712 and the runs that the table names
+(`runs/runs.csv`).
+
+**RTL freeze.** The RTL is frozen at commit 21349dd. Any later change to `rtl/` needs a reason from a report, a
+review or a failing test. The outline that 53% utilization gives is derived in the specification (Floorplan, Die
+outline at RTL freeze): 6497 um by 1480 um, with slices of 1148.48 um by 1320 um. It is proposed and not yet built;
+the layouts below still use 6200 um by 1400 um.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at the slow corner (1.08 V, 125 C), 5% OCV, 260 ps uncertainty | 8.695 ns (115 MHz) | slice: WNS -0.067 ns placed, -0.435 ns at global route; top: -0.123 ns placed | slice-14, slice-16, top-04 |
-| Hold at the fast corner, 50 ps uncertainty | no negative slack | slice: -0.007 ns at global route | slice-16 |
-| APB clock, asynchronous to the core | 20 ns (50 MHz) | constrained with bounded crossings; met at placement | top-04 |
+| Core clock at the slow corner (1.08 V, 125 C), 5% OCV, 260 ps uncertainty | 8.695 ns (115 MHz) | slice: -1.44 ns on 11 endpoints (sign-off, final); top: -0.565 ns on 7 endpoints (sign-off, final) | slice-24, top-10 |
+| Hold at the fast corner, 50 ps uncertainty | no negative slack | slice: met (sign-off, final); top: -0.045 ns on 3 endpoints | slice-24, top-10 |
+| APB clock, asynchronous to the core | 20 ns (50 MHz) | met in sign-off; crossings listed, one scan-chain fault | top-10 |
 | Sustained rate per slice, 60-byte frames with PUSH 2 | at least 23 Mpps | 23.0 Mpps | bench `workload` |
 | First beat in to first beat out, no bank contention | at most 14 cycles | 14 | bench `latency` |
-| Outline | strip of about 4.5:1 | 6200 um by 1400 um (4.4:1) | top-05 |
-| Utilization of the strip | 53% | 53.7% placed; 60.2% with the clock trees and repair buffers | top-04, strip check |
-| Channels between slices | at most 40 um | 39.36 um | top-04 |
-| Layers | Metal1 to TopMetal1, no TopMetal2 | held by the floorplan check; no GDS yet for the TopMetal2 check | slice-14, top-04 |
-| Static IR drop per rail | 3% (1.5% per level) | not yet analysed | |
-| Cells per slice (estimate) | about 17,000 | 19,108 placed, 21,816 at global route | slice-14, slice-16 |
-| Cells of the top's own logic (estimate) | about 14,000 | 18,347 placed | top-04 |
-| All placed cells (estimate) | about 82,000 | 109,531 at the clock tree | strip check |
-| Port check 1: sky130 netlist equivalent to IHP's | proved | proved (ABC dsec, wrappers cut out) | `make port-equiv` |
+| Outline | strip of about 4.5:1 | 6200 um by 1400 um (4.4:1); 6497 um by 1480 um proposed | top-10 |
+| Utilization of the strip | 53% | 59.6% routed (open; the proposed outline gives 53.5%) | strip check, slice-23 and top-10 |
+| Channels between slices | at most 40 um | 39.36 um | strip check |
+| Layers | Metal1 to TopMetal1, no TopMetal2 | no TopMetal2 or TopVia2 in either GDS | strip check |
+| Static IR drop per rail | 3% (1.5% per level) | slice: 0.12%; top: 0.74%, fed only at the 574 and 585 assumed TopMetal2 crossings | slice-24, top-10 |
+| Cells per slice (estimate) | about 17,000 | 22,302 routed | slice-23 |
+| Cells of the top's own logic (estimate) | about 14,000 | 23,980 routed | top-10 |
+| All placed cells (estimate) | about 82,000 | 113,188 routed | strip check |
+| Port check 1: sky130 netlist equivalent to IHP's | proved | proved at both levels (ABC dsec, wrappers cut out) | `make port-equiv` |
 | Port check 2: same output streams and cycles | identical | identical (2,315 output beats per slice) | `make port-sim` |
-| Sign-off (`signoff run`) | SIGNOFF PASS at both levels | lock, design, bench, coverage and mutants pass at both levels, and the slice's synthesized netlist passes gate simulation; the layout checks are open | |
+| Sign-off (`signoff run`) | SIGNOFF PASS at both levels | open at both levels; see `signoff/pending` | slice-24, top-10 |
 
 `OUT_FIFO_DEPTH` is 2, the value of the accepted range 2 to 8 that comes nearest the cell estimate (at depth 4 the
 placed slice had 23,964 cells). The cell counts stay above the estimates because the slice has 5,200 registers against
 the 4,400 planned (the 16-entry hold buffer alone is 2,144), every IHP flop without a reset needs a tie cell, and scan
-flops, the clock tree and repair buffers add the rest.
+flops, the clock trees, hold buffers and repair buffers add the rest.
 
 ## What is open
 
-- The slice's re-route after antenna repair (stopped at 78 violations), fill, GDS and views from its routed database.
-- The top's clock tree (latency from 2.68 to 6.75 ns: it needs its own trunk along the spine) and its routing.
-- Setup after the slice's clock tree (-0.435 ns at global route), bound by `mbr_rsp_valid` into the decision queue's
-  clock-gate enables.
-- `signoff run` at both levels on routed databases, static IR drop with the chip's TopMetal2 crossings as sources
-  (doc/integration.rst), DRC and LVS.
-- The die outline for 53% utilization once the routed areas are known, and RTL freeze.
-- The sky130 equivalence was run on synthesis netlists of both kits, not on the IHP flow's final netlist.
+- Setup in the slice's decision unit. The last repair sized the routed slice to +0.007 ns, but its placement is then
+  routed again from global route, and the new route put 0.2 pF on a `nand2_1` in the build stage (-1.44 ns). The
+  repair must keep the routed wires, or the path from the plan registers to `build_edit_q` must lose logic.
+- The SRAM read-data pins of the west-facing way (up to 95 fF against 64 fF) and one address input's slew.
+- Clock slew at the typical corner: 234 ps against 150 ps on four gated register-block clock pins in the slice, and
+  369 ps on ten spine pins in the top (the taps' delay cells).
+- The top: it must be placed and routed again on the routed slice's views (its wires touch the slice's inner metal
+  at 15 places), its spine nets exceed 300 fF and 2.5 ns after routing, and the APB scan chain ends on a
+  synchronizer's first stage (the stitcher is mended, not yet run). DRC of the merged layout had not finished when
+  its run was stopped.
+- Flat timing across the levels (sign-off's netlists and parasitics): no failing path crosses between the levels;
+  hold misses by 0.029 ns on 4 endpoints at the fast corner, 2 of them from the ports into `u_slice0`.
+- The scan shift simulation passes on the placed netlists. On the final slice netlist patterns came out 1 to 12
+  cycles early; the likely cause is a simulation race behind the clock tree, not yet confirmed.
+- `runs/signoff.csv` holds only the slice's recorded run; the top's first whole run was made without `--record`.
+- `make signoff` has not yet run from a clean checkout. The figures come from a kept build folder, built stage by
+  stage with the same make targets, except that the top's GDS merge and the views of the slice before its last
+  repair were run by hand, and that the top was built on the slice's clock-tree views.
+- The proposed outline (above) is not built.
 
 ## Repository
 
