@@ -46,7 +46,7 @@ It adds these findings:
   power 23.1 mW on the workload;
 - gate simulation, equivalence with the RTL, power and the constraint checks pass.
 
-DRC of the merged layout (four KLayout decks of about 8 GB each) had run for about 90 minutes without a result
+DRC of the merged layout (four KLayout decks of about 8 GB each) had run for about 100 minutes without a result
 when the run was stopped, so it is not judged here. Flat timing across the levels on sign-off's netlists and
 parasitics found no failing path between the levels; the slices' own setup misses (-1.440 ns) and the top's
 (-0.565 ns) appear as they do at each level, and hold misses by 0.029 ns on 4 endpoints at the fast corner, 2 of
