@@ -105,10 +105,10 @@ strip-check-bad:
 	[ $$missing -eq 0 ] && echo "bad case: every planted fault caught"; exit $$missing
 
 # Sign-off
-# Every level is built to GDS and signed off, then the project's own checks run. Every item runs whatever
-# failed before it. An own check that fails while signoff/pending lists its name is open, as sign-off's own
-# items are.
-SIGNOFF_ITEMS ?= slice-final top-final signoff-slice signoff-top fourstate scan-shift flat-timing strip-check \
+# Every level is built to GDS and signed off, then the project's own checks run. Items joined by '+' run side by
+# side (the top is built while the slice is judged). Every item runs whatever failed before it. An own check
+# that fails while signoff/pending lists its name is open, as sign-off's own items are.
+SIGNOFF_ITEMS ?= slice-final top-final+signoff-slice signoff-top fourstate scan-shift flat-timing strip-check \
   check-floorplan-bad port-equiv port-sim
 SIGNOFF_LOGS = $(OWN_DIR)/signoff
 SIGNOFF_PENDING ?= signoff/pending
@@ -120,18 +120,24 @@ signoff-slice:
 signoff-top:
 	signoff run signoff/ete_top.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ete_top
 
+signoff_item = log=$(SIGNOFF_LOGS)/$$item.log; \
+  if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$item > $$log 2>&1; then result=PASS; else result=FAIL; fi; \
+  case $$item in signoff-*) \
+    verdict=$$(grep -o '^SIGNOFF [A-Z]*' $$log | tail -1); \
+    if [ -z "$$verdict" ]; then result=FAIL; elif [ $$result = PASS ]; then result=$${verdict\#SIGNOFF }; fi;; \
+  esac; \
+  if [ $$result = FAIL ] && grep -q "^$$item[[:space:]]" $(SIGNOFF_PENDING) 2>/dev/null; then result=OPEN; fi; \
+  printf '%-20s %-8s %s\n' $$item $$result $$log > $(SIGNOFF_LOGS)/$$item.result
+
 signoff:
-	@mkdir -p $(SIGNOFF_LOGS); rm -f $(SIGNOFF_LOGS)/summary
-	@for item in $(SIGNOFF_ITEMS); do \
-	  log=$(SIGNOFF_LOGS)/$$item.log; \
-	  echo "$$(date -u +%H:%M) $$item"; \
-	  if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$item > $$log 2>&1; then result=PASS; else result=FAIL; fi; \
-	  case $$item in signoff-*) \
-	    verdict=$$(grep -o '^SIGNOFF [A-Z]*' $$log | tail -1); \
-	    if [ -z "$$verdict" ]; then result=FAIL; elif [ $$result = PASS ]; then result=$${verdict#SIGNOFF }; fi;; \
-	  esac; \
-	  if [ $$result = FAIL ] && grep -q "^$$item[[:space:]]" $(SIGNOFF_PENDING) 2>/dev/null; then result=OPEN; fi; \
-	  printf '%-20s %-8s %s\n' $$item $$result $$log >> $(SIGNOFF_LOGS)/summary; \
+	@mkdir -p $(SIGNOFF_LOGS); rm -f $(SIGNOFF_LOGS)/summary $(SIGNOFF_LOGS)/*.result
+	@for step in $(SIGNOFF_ITEMS); do \
+	  echo "$$(date -u +%H:%M) $$step"; \
+	  for item in $$(echo $$step | tr + ' '); do ( $(signoff_item) ) & done; wait; \
+	  for item in $$(echo $$step | tr + ' '); do \
+	    cat $(SIGNOFF_LOGS)/$$item.result >> $(SIGNOFF_LOGS)/summary 2>/dev/null \
+	      || printf '%-20s %-8s %s\n' $$item FAIL "no result" >> $(SIGNOFF_LOGS)/summary; \
+	  done; \
 	done
 	@cat $(SIGNOFF_LOGS)/summary
 	@if grep -qv ' PASS \| OPEN ' $(SIGNOFF_LOGS)/summary; then echo "MAKE SIGNOFF FAIL"; exit 1; \
