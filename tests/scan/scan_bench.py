@@ -1,12 +1,20 @@
 #!/usr/bin/env python3
-"""Writes the scan shift testbench of a placed netlist with stitched chains.
+"""Writes the scan shift testbench of a netlist with stitched chains, and its register delays.
 
 The chain lengths come from the flow's scan reports, never from the netlist under test, so a chain that the
-netlist gets wrong shows up in simulation. The netlist only supplies the ports, the reset pins to watch and
-the reset pipeline registers.
+netlist gets wrong shows up in simulation. The netlist only supplies the ports, the reset pins to watch, the
+reset pipeline registers and the flip-flops and latches to annotate.
+
+The kit's cell models give every path a delay of zero. Behind a clock tree of buffers Icarus then lets a
+register take its neighbour's new value in the same time step, and a chain shifts early. So every flip-flop
+and latch output gets a small delay from an SDF file of its own, and the kit's models are read unchanged.
+The clock gates keep zero delay, since a delay there would skew the gated clocks by the same amount.
+Icarus drops the kit's ifnone edge paths, so a scan register's delay holds only while SCE is high, as it is
+throughout shift.
 """
 
 import argparse
+import os
 import re
 import sys
 
@@ -15,6 +23,8 @@ MODULE = re.compile(r"^\s*module\s+(\S+)")
 INSTANCE = re.compile(r"^\s*(\S+)\s+(\\\S+ |\S+)\s*\(")
 PIN = re.compile(r"\.(\w+)\((\\\S+ |[^()]+?)\s*\)")
 REPORT = re.compile(r"^chain\s+(\d+)\s+(\S+)\s+(\d+)\s")
+FLOP = re.compile(r"^sg13g2_s?df\w*_\d+$")
+LATCH = re.compile(r"^sg13g2_dl([hl])\w*_\d+$")
 
 
 def read_modules(paths):
@@ -64,6 +74,28 @@ def reference(scope, net):
     return scope + "." + (net + " " if net.startswith("\\") else net)
 
 
+def storage_paths(cell):
+    """Module paths into the outputs of a flip-flop or latch type, or none for any other cell."""
+    outputs = ["Q"] if re.search(r"q_\d+$", cell) else ["Q", "Q_N"]
+    if FLOP.match(cell):
+        return [("CLK", output) for output in outputs]
+    latch = LATCH.match(cell)
+    if latch:
+        gate = "GATE" if latch.group(1) == "h" else "GATE_N"
+        return [(source, output) for source in (gate, "D") for output in outputs]
+    return []
+
+
+def write_delay_file(path, cell, delay):
+    lines = ['(DELAYFILE', ' (SDFVERSION "3.0")', ' (DESIGN "%s")' % cell, ' (TIMESCALE 1ns)',
+             ' (CELL', '  (CELLTYPE "%s")' % cell, '  (INSTANCE)', '  (DELAY', '   (ABSOLUTE']
+    for source, output in storage_paths(cell):
+        lines.append('    (IOPATH %s %s (%g))' % (source, output, delay))
+    lines += ['   )', '  )', ' )', ')']
+    with open(path, "w") as delay_file:
+        delay_file.write("\n".join(lines) + "\n")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--top", required=True)
@@ -74,6 +106,8 @@ def main():
     parser.add_argument("--clock", action="append", default=[], help="PORT=DOMAIN as named in the reports")
     parser.add_argument("--hold", action="append", default=[], help="PORT=VALUE held during shift")
     parser.add_argument("--tail", type=int, default=160, help="pattern bits beyond the longest chain")
+    parser.add_argument("--register-delay", type=float, default=0.1,
+                        help="clock to output delay in ns given to every flip-flop and latch")
     parser.add_argument("--output", required=True)
     options = parser.parse_args()
 
@@ -103,14 +137,17 @@ def main():
         if domain not in clocks.values():
             sys.exit("scan_bench: chain %d is on %s, which no --clock names" % (number, domain))
 
-    # Reset and set pins of every register and latch, and the reset pipeline registers
+    # Reset and set pins of every register and latch, the reset pipeline registers and every storage cell
     watched = []
     pipeline = []
+    storage = []
     for scope, module in scopes:
         if module not in modules:
             sys.exit("scan_bench: no netlist for %s" % module)
         nets = set()
         for cell, instance, pins in modules[module]["instances"]:
+            if storage_paths(cell):
+                storage.append((cell, reference(scope, instance)))
             for pin in ("RESET_B", "SET_B"):
                 if pin in pins and not pins[pin].startswith("tie_"):
                     nets.add(pins[pin])
@@ -119,6 +156,15 @@ def main():
         watched += sorted(reference(scope, net) for net in nets)
     if not watched:
         sys.exit("scan_bench: no reset pins found")
+    if not storage:
+        sys.exit("scan_bench: no flip-flops or latches found")
+
+    # One delay file per storage cell type
+    stem = os.path.splitext(options.output)[0]
+    delay_files = {}
+    for cell in sorted(set(cell for cell, _ in storage)):
+        delay_files[cell] = "%s.%s.sdf" % (stem, cell)
+        write_delay_file(delay_files[cell], cell, options.register_delay)
 
     count = max(chains) + 1
     longest = max(length for _, length in chains.values())
@@ -189,6 +235,14 @@ def main():
         emit("    domain[%d] = \"%s\";" % (number, chains[number][0]))
     emit("  end")
     emit("")
+    # Icarus takes no wildcard or escaped instance names in an SDF file, and the netlist's names carry dots.
+    # Each register is therefore annotated on its own, with its instance as the scope of its type's file.
+    emit("  // Clock to output delay of every flip-flop and latch")
+    emit("  initial begin")
+    for cell, path in storage:
+        emit('    $sdf_annotate("%s", %s);' % (delay_files[cell], path))
+    emit("  end")
+    emit("")
     emit("  task automatic clocks(logic value);")
     for port in clocks:
         emit("    %s = value;" % port)
@@ -206,8 +260,10 @@ def main():
 
     with open(options.output, "w") as output:
         output.write("\n".join(lines) + "\n")
+    kinds = ", ".join("%d %s" % (sum(1 for kind, _ in storage if kind == cell), cell) for cell in delay_files)
     print("scan_bench: %d chains, longest %d, %d reset nets watched, %d reset pipeline registers" %
           (count, longest, len(watched), len(pipeline)))
+    print("scan_bench: %g ns from clock to output on %s" % (options.register_delay, kinds))
 
 
 if __name__ == "__main__":
