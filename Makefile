@@ -24,12 +24,17 @@ TOP_RESULTS = build/ete_top/results/ihp-sg13g2/ete_top/base
 SLICE_FINAL = build/ete_slice/results/ihp-sg13g2/ete_slice/eco
 TOP_FINAL = build/ete_top/results/ihp-sg13g2/ete_top/eco
 
-# Run-time copy of the SRAM views: the kit states the read data's max_capacitance in the wrong unit
+# Run-time copy of the SRAM views for the flow. The kit states the read data's max_capacitance in the wrong
+# unit (6.4e-14 for 0.064 pF). The flow also keeps a margin at the SRAM pins: routed nets there came out up to
+# 50% over the capacitance and 4% over the slew that repair had seen (read data at 95 fF against 64 fF, an
+# address input at 0.619 ns against 0.595 ns, run slice-24). So the copy states 0.040 pF and 85% of each
+# transition limit. Sign-off reads the kit's own views; flat timing reads these, whose delays are the kit's.
 SRAM = RM_IHPSG13_1P_512x64_c2_bm_bist
 SRAM_VIEWS = $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m55C,build/kit/$(SRAM)_$(corner).lib)
 build/kit/%.lib: $(FLOW_HOME)/platforms/ihp-sg13g2/lib/%.lib
 	mkdir -p $(@D)
-	sed 's/max_capacitance *: *"6.4e-14"/max_capacitance : 0.064/' $< > $@
+	perl -pe 's/max_capacitance *: *"6.4e-14"/max_capacitance : 0.040/; \
+	  s/(\bmax_transition\s*:\s*)"?([0-9.]+)"?/sprintf("%s%.4f", $$1, $$2 * 0.85)/e' $< > $@
 
 # Stage inputs
 COMMON = flow/common/tracks.tcl flow/common/fastroute.tcl flow/common/tapcell.tcl flow/common/layer_rc.tcl
@@ -101,12 +106,11 @@ build/ete_$(1)/stamps/route.done: build/ete_$(1)/stamps/route.inputs build/ete_$
 	$$(ORFS_$(1)) $$(ROUTE_LIMIT) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $$@
 
-# The last repair on extracted parasitics reads the routed database and writes its placement as the clock-tree
-# database of the variant "eco", which is then routed from the start; the final stage works on the variant
+# The last repair on extracted parasitics reads the routed database and writes it, repaired and routed again
+# along its global routes, as the routed database of the variant "eco"; the final stage works on the variant
 build/ete_$(1)/stamps/eco.done: build/ete_$(1)/stamps/eco.inputs build/ete_$(1)/stamps/route.done
 	rm -rf $$($(shell echo $(1) | tr a-z A-Z)_FINAL)
-	$$(ORFS_$(1)) run RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
-	$$(ORFS_$(1)) FLOW_VARIANT=eco $$(ROUTE_LIMIT) do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$$(ORFS_$(1)) $$(ROUTE_LIMIT) run RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	touch $$@
 
 build/ete_$(1)/stamps/final.done: build/ete_$(1)/stamps/final.inputs build/ete_$(1)/stamps/eco.done

@@ -44,11 +44,15 @@ Check                               What it shows                               
 ``make fourstate``                  In Icarus, with every input unknown until reset   an output FIFO count without reset
                                     ends, no control output of the top or of any
                                     slice is unknown after reset
-``make scan-shift``                 On the placed netlists, a pattern shifted         a register taken out of a chain
-                                    through every chain appears at its scan output
-                                    after exactly the chain's length; no reset pin
-                                    is active during shift, and every reset-pipeline
-                                    register holds both values
+``make scan-shift``                 On the final netlists (``SCAN_STAGE`` selects     a register taken out of a chain
+                                    another stage), a pattern shifted through every
+                                    chain appears at its scan output after exactly
+                                    the chain's length; no reset pin is active
+                                    during shift, and every reset-pipeline register
+                                    holds both values. Registers get 0.1 ns from
+                                    clock to Q by SDF, since the kit's models have
+                                    none and Icarus otherwise lets a register behind
+                                    the clock tree take its neighbour's new value
 ``make check-floorplan-bad``        The floorplan and scan check names each fault     a placed design with seven faults
 ``make flat-timing``                Flat OpenSTA of both levels' netlists and SPEF,   the slice's first clock-tree levels
                                     both modes, slow and fast corners, one session    swapped for delay cells

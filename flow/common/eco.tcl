@@ -1,12 +1,16 @@
 # Last timing repair on the routed database, with extracted parasitics
 
-# Reads the routed and filled database of the base run and writes the repaired placement, without wires, as
-# the clock-tree database of the variant "eco", which the flow then routes again. Wires written by the router
-# stop it when read back for an incremental route (DRT-1010, non-orthogonal wires at pins), and incremental
-# global routing gave up on the full slice (GRT-0232), so the variant is routed from the start.
+# Reads the routed and filled database of the base run, repairs it on wires extracted at sign-off's corners,
+# and routes it again in detail along the same global routes: only the nets of new, resized or moved cells get
+# new guides. The result is the routed database of the variant "eco", on which the final stage runs.
+#
+# The first form of this repair wrote the repaired placement without wires and routed it from global
+# routing on. Its new global route put 0.2 pF on a nand2_1 in the decision logic's build stage, and setup went
+# from +0.051 ns after the repair to -1.44 ns at sign-off (run slice-24). The guides that the database keeps
+# hold every other net to the route that the repair was timed on.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(COMMON_DIR)/extract.tcl
-load_design 5_3_fillcell.odb 5_route.sdc
+load_design 5_route.odb 5_route.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
@@ -24,6 +28,14 @@ proc ::report_slack {label} {
     [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]]
 }
 
+proc ::cell_state {inst} {
+  list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]
+}
+
+if {![grt::have_routes]} {
+  error "eco: the routed database holds no global routes to route along"
+}
+
 read_extraction 5_4_eco_before
 report_slack before
 
@@ -33,36 +45,74 @@ foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] in $::env(FILL_CELLS)} {
     continue
   }
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  dict set before [$inst getName] [cell_state $inst]
 }
 
 # Repair
-# Setup is repaired by upsizing and pin swaps: buffer moves look for global routes, which the routed database
-# no longer has (RSZ-0074, or a crash in getPinGridPositions). The margins cover the new route's differences.
-set setup_margin 0.05
+# Setup is repaired by upsizing and pin swaps: buffer moves look for global routes of nets that the repair
+# itself made (RSZ-0074, or a crash in getPinGridPositions). Sizing calls back into global routing, which
+# crashes (addDirtyNet) unless its incremental mode is on. The repaired nets are timed on Steiner estimates
+# until they are routed: a repair to +0.021 ns read -0.799 ns once routed and extracted (run slice-25), so
+# setup keeps 0.3 ns in hand.
+set setup_margin 0.3
 set hold_margin 0.05
 remove_fillers
-# Sizing calls back into global routing, which crashes (addDirtyNet) unless its incremental mode is on
 source $::env(FASTROUTE_TCL)
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 global_route -start_incremental
+repair_design -match_cell_footprint -verbose
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -sequence sizeup,swap -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
+
+# Hold buffers go in beside their drivers, and a delay cell then drove 220 um of wire to an SRAM address pin
+# at 0.723 ns of slew against 0.595 ns (run slice-25)
+repair_design -match_cell_footprint -verbose
+
+# Only new and resized cells are legalised; every other cell is locked where it is routed
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [cell_state $inst]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 report_slack "after repair, before routing"
 
+# The nets of every new, resized or moved cell lose their wires and get new global routes
+set touched [dict create]
 set changed 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  set state [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-  if {![dict exists $before $name] || [dict get $before $name] ne $state} {
-    incr changed
+  if {[dict exists $before $name] && [dict get $before $name] eq [cell_state $inst]} {
+    continue
+  }
+  incr changed
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
   }
 }
-puts "eco: $changed cells new, resized or moved"
+foreach net [dict values $touched] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: $changed cells new, resized or moved; [dict size $touched] nets get new global routes"
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
-# Placement without signal wires for the variant's route
+# The router misreads some of its own wires when it reads them back: a turn whose next point carries a wire
+# extension comes back as one diagonal segment (DRT-1010), on nets that the repair did not touch as well. So
+# every signal wire goes, and the router lays each net again inside its guides.
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} {
     continue
@@ -72,7 +122,35 @@ foreach net [$block getNets] {
     odb::dbWire_destroy $wire
   }
 }
+
+# Detailed routing as the flow's route stage runs it, antenna repair included
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
+append_env_var route_args OR_SEED -or_seed 1
+append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+detailed_route {*}$route_args
+set round 0
+while {[check_antennas] && $round < 3} {
+  repair_antennas
+  detailed_route {*}$route_args
+  incr round
+}
+check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
+if {![design_is_routed]} {
+  error "eco: the design has unrouted nets"
+}
+
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+
 set variant [file join [file dirname $::env(RESULTS_DIR)] eco]
 file mkdir $variant
-write_db $variant/4_cts.odb
-file copy -force $::env(RESULTS_DIR)/5_route.sdc $variant/4_cts.sdc
+write_db $variant/5_route.odb
+file copy -force $::env(RESULTS_DIR)/5_route.sdc $variant/5_route.sdc
+
+# The routed result, extracted as the final stage will
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  read_spef -corner $corner [extract_corner 5_4_eco_after $corner]
+}
+report_slack "after routing"

@@ -7,8 +7,13 @@
 # Routed nets at the SRAM pins came out up to 65% over the capacitance and 40% over the slew that this repair
 # had seen, so it keeps 20% in hand. The same margins at placement added 770 buffers, and the slice's global
 # route then overflowed over the macros.
+# A design whose routing has room (GRT_REPAIR_BUFFERS = 1: the top) may also buffer here.
 estimate_parasitics -global_routing
-repair_design -slew_margin 20 -cap_margin 20 -match_cell_footprint -verbose
+if {[env_var_equals GRT_REPAIR_BUFFERS 1]} {
+  repair_design -slew_margin 20 -cap_margin 20 -verbose
+} else {
+  repair_design -slew_margin 20 -cap_margin 20 -match_cell_footprint -verbose
+}
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt

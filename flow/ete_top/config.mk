@@ -92,6 +92,12 @@ export PRE_RESIZE_TCL = $(COMMON_DIR)/ties.tcl
 export TIE_FANOUT = 8
 export TIE_CELLS = sg13g2_tiehi L_HI sg13g2_tielo L_LO
 export POST_RESIZE_TCL = $(COMMON_DIR)/resize.tcl
+# Routed spine nets came out over a third above their global-route estimate and up to 417 fF against the
+# 300 fF limit (run top-10), where repair at global route may only resize. The top's own logic is sparse, so
+# its repair at placement keeps a margin, and its repair at global route may buffer.
+export CAP_MARGIN = 40
+export SLEW_MARGIN = 30
+export GRT_REPAIR_BUFFERS = 1
 export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/place.tcl
 
 # Clock tree
@@ -109,8 +115,9 @@ export CTS_BUF_DISTANCE = 100
 export BALANCE_CELLS = sg13g2_dlygate4sd3_1 0.6 sg13g2_buf_2 0.12
 export BANK_CLOCK_LEAD = 0.5
 export HOLD_SLACK_MARGIN = 0.05
-# Placement estimates read long paths 0.4 to 0.7 ns better than global route does
-export SETUP_SLACK_MARGIN = 0.2
+# Placement estimates read long paths 0.4 to 0.7 ns better than global route does, and routed wires read
+# worse again (the slice by 0.6 ns, run slice-25), so the repair after the tree keeps 0.5 ns in hand
+export SETUP_SLACK_MARGIN = 0.5
 
 # Routing
 export MIN_ROUTING_LAYER = Metal2
