@@ -56,7 +56,8 @@ sky130-synth: $(PORT_NETLISTS) $(foreach kit,$(PORT_KITS),$(PORT_DIR)/cells_$(ki
 # time-out fails.
 PORT_DSEC_SECONDS ?= 900
 
-$(PORT_DIR)/equiv/%.aig: $(PORT_DIR)/synth/%.v flow/sky130/equiv.tcl
+# The cut-out parts are read as boxes, so every part's netlist is built first
+$(PORT_DIR)/equiv/%.aig: $(PORT_DIR)/synth/%.v flow/sky130/equiv.tcl $(PORT_PART_NETLISTS)
 	mkdir -p $(@D)
 	$(PORT_ENV) PORT_KIT=$(call port_kit,$*) PORT_TOP=$(if $(filter slice,$(call port_part,$*)),ete_slice,ete_top) \
 	  PORT_BOXES="$(PORT_DIR)/synth/$(call port_kit,$*)_wrappers.v \
