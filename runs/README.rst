@@ -35,6 +35,10 @@ Record                                 Decision
                                        remap row registered with the plan, single-cut macro
                                        straps, the last repair and its re-route
 ``top-06-first-route.rst``             the top to GDS; its first sign-off findings
+``top-07-clean-checkout.rst``          ``make signoff`` from a clean checkout at both levels;
+                                       the top's DRC, LVS, macros and crossings pass
+``slice-09-repair-along-guides.rst``   the last repair routes along the kept global routes;
+                                       margins at the SRAM pins, long clock wires buffered
 =====================================  =====================================================
 
 Runs marked stand-in used a throwaway netlist with the real ports and macros, built outside the
@@ -44,7 +48,8 @@ Rows from slice-18 on read sign-off's capacitance factors where they name the st
 setup and hold figures of slice-23, slice-24 and top-10 are ``signoff run``'s own. Rows 5_1_grt and 4_cts
 are the flow's reports in its implementation constraints, where scan enable is left free.
 
-``ete_top_6_final.png`` shows the routed top (run top-10). ``ete_top_3_place.png`` shows the placed top: the membership banks in two columns at the west, with the
+``ete_top_6_final.png`` and ``ete_slice_6_final.png`` show the routed top and slice of the clean checkout
+(runs top-11 and slice-27). ``ete_top_3_place.png`` shows the placed top: the membership banks in two columns at the west, with the
 APB slave, registers and counters in the band between the pairs, the spine along the north edge and the
 four slice abstracts under it. ``ete_slice_3_place.png`` shows the placed slice: the translation macros
 standing side by side at the west under the parser band, their pins facing the channel between them, and

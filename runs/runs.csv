@@ -33,3 +33,9 @@ top-09,ete_top,rtl 21349dd,5_1_grt,-0.271,-14.8,-0.564,0,,,,top-05-clock-trunk.r
 slice-23,ete_slice,rtl ee63745,6_final (base),-0.455,,-0.038,0,1,546360,22302,slice-08-first-gds.rst
 slice-24,ete_slice,rtl ee63745,6_final (eco),-1.441,-6.8,0.010,0,0,548308,,slice-08-first-gds.rst
 top-10,ete_top,rtl 21349dd,6_final (eco),-0.565,-1.4,-0.045,0,,478200,23980,top-06-first-route.rst
+slice-25,ete_slice,rtl ee63745,5_1_grt,-0.216,-0.4,0.021,0,,,,slice-09-repair-along-guides.rst
+slice-25,ete_slice,rtl ee63745,6_final (eco; flow extraction),-0.799,-12.7,0.040,,0,,,slice-09-repair-along-guides.rst
+slice-26,ete_slice,rtl ee63745,5_1_grt,0.070,0.0,-0.018,0,,,,slice-09-repair-along-guides.rst
+slice-26,ete_slice,rtl ee63745,6_final (eco),-0.262,-0.3,0.029,0,0,563250,,slice-09-repair-along-guides.rst
+slice-27,ete_slice,rtl ee63745,6_final (eco; clean checkout),-1.441,-6.8,0.010,0,0,548308,22452,top-07-clean-checkout.rst
+top-11,ete_top,rtl 21349dd,6_final (eco; clean checkout),-0.383,-4.6,-0.134,0,0,478853,24008,top-07-clean-checkout.rst
