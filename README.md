@@ -8,15 +8,14 @@ tag stack at line rate while the frame streams from the buffer manager (north) t
 hardened once and placed four times; the design holds 16 SRAM macros. The same RTL is synthesized on sky130 as the
 reference.
 
-![Routed top level: membership banks at the west, the spine along the north edge, four slices (run top-10)](runs/ete_top_6_final.png)
+![Routed top level: membership banks at the west, the spine along the north edge, four slices (run top-11)](runs/ete_top_6_final.png)
 
-**The design is not signed off.** Both levels now run from RTL to GDS, and `signoff run` has judged both. The
-slice's whole run passes every check but setup slack, the SRAM pins' capacitance and slew, and the clock slew at the
-typical corner (run slice-24). The top's run on its first final database passes placement, grid, routing, antenna,
-equivalence, constraints and the function checks, and misses setup, hold, electrical limits, one crossing and its
-edges against the routed slice, because it was built on the slice's clock-tree views (run top-10). Every open item
-is in `signoff/pending`. The figures below come from commit be73712 and the runs that the table names
-(`runs/runs.csv`).
+**The design is not signed off.** `make signoff` has run from a clean checkout (commit 99e3a38, runs slice-27 and
+top-11): both levels reach GDS, and `signoff run` judged both. The top passes DRC (the kit's main rules), LVS,
+macros, crossings, IR drop, equivalence and the function checks, and both levels end SIGNOFF OPEN. The flow at
+commit 836745d then took the slice to one setup miss of 0.262 ns (run slice-26). Every open item is in
+`signoff/pending` and below. Figures come from the runs that the table names (`runs/runs.csv`), made at commit
+99e3a38 (slice-27, top-11) and 836745d (slice-26).
 
 **RTL freeze.** The RTL is frozen at commit 21349dd. Any later change to `rtl/` needs a reason from a report, a
 review or a failing test. The outline that 53% utilization gives is derived in the specification (Floorplan, Die
@@ -27,22 +26,22 @@ the layouts below still use 6200 um by 1400 um.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at the slow corner (1.08 V, 125 C), 5% OCV, 260 ps uncertainty | 8.695 ns (115 MHz) | slice: -1.44 ns on 11 endpoints (sign-off, final); top: -0.565 ns on 7 endpoints (sign-off, final) | slice-24, top-10 |
-| Hold at the fast corner, 50 ps uncertainty | no negative slack | slice: met (sign-off, final); top: -0.045 ns on 3 endpoints | slice-24, top-10 |
-| APB clock, asynchronous to the core | 20 ns (50 MHz) | met in sign-off; crossings listed, one scan-chain fault | top-10 |
+| Core clock at the slow corner (1.08 V, 125 C), 5% OCV, 260 ps uncertainty | 8.695 ns (115 MHz) | slice: -0.262 ns on 1 endpoint (slice-26), -1.44 ns on 11 in the clean checkout (slice-27); top: -0.383 ns on 22 endpoints | slice-26, slice-27, top-11 |
+| Hold at the fast corner, 50 ps uncertainty | no negative slack | slice: met; top: -0.134 ns on 11 endpoints | slice-26, top-11 |
+| APB clock, asynchronous to the core | 20 ns (50 MHz) | met; every crossing passes | top-11 |
 | Sustained rate per slice, 60-byte frames with PUSH 2 | at least 23 Mpps | 23.0 Mpps | bench `workload` |
 | First beat in to first beat out, no bank contention | at most 14 cycles | 14 | bench `latency` |
-| Outline | strip of about 4.5:1 | 6200 um by 1400 um (4.4:1); 6497 um by 1480 um proposed | top-10 |
-| Utilization of the strip | 53% | 59.6% routed (open; the proposed outline gives 53.5%) | strip check, slice-23 and top-10 |
+| Outline | strip of about 4.5:1 | 6200 um by 1400 um (4.4:1); 6497 um by 1480 um proposed | top-11 |
+| Utilization of the strip | 53% | 59.7% routed (open; the proposed outline gives 53.5%) | strip check, slice-27 and top-11 |
 | Channels between slices | at most 40 um | 39.36 um | strip check |
 | Layers | Metal1 to TopMetal1, no TopMetal2 | no TopMetal2 or TopVia2 in either GDS | strip check |
-| Static IR drop per rail | 3% (1.5% per level) | slice: 0.12%; top: 0.74%, fed only at the 574 and 585 assumed TopMetal2 crossings | slice-24, top-10 |
-| Cells per slice (estimate) | about 17,000 | 22,302 routed | slice-23 |
-| Cells of the top's own logic (estimate) | about 14,000 | 23,980 routed | top-10 |
-| All placed cells (estimate) | about 82,000 | 113,188 routed | strip check |
+| Static IR drop per rail | 3% (1.5% per level) | slice: 0.12%; top: 0.74%, fed only at the 574 and 585 assumed TopMetal2 crossings | slice-26, top-11 |
+| Cells per slice (estimate) | about 17,000 | 22,452 routed | slice-27 |
+| Cells of the top's own logic (estimate) | about 14,000 | 24,008 routed | top-11 |
+| All placed cells (estimate) | about 82,000 | 113,816 routed | strip check |
 | Port check 1: sky130 netlist equivalent to IHP's | proved | proved at both levels (ABC dsec, wrappers cut out) | `make port-equiv` |
 | Port check 2: same output streams and cycles | identical | identical (2,315 output beats per slice) | `make port-sim` |
-| Sign-off (`signoff run`) | SIGNOFF PASS at both levels | open at both levels; see `signoff/pending` | slice-24, top-10 |
+| Sign-off (`signoff run`) | SIGNOFF PASS at both levels | SIGNOFF OPEN at both levels; see `signoff/pending` | slice-26, top-11 |
 
 `OUT_FIFO_DEPTH` is 2, the value of the accepted range 2 to 8 that comes nearest the cell estimate (at depth 4 the
 placed slice had 23,964 cells). The cell counts stay above the estimates because the slice has 5,200 registers against
@@ -51,24 +50,27 @@ flops, the clock trees, hold buffers and repair buffers add the rest.
 
 ## What is open
 
-- Setup in the slice's decision unit. The last repair sized the routed slice to +0.007 ns, but its placement is then
-  routed again from global route, and the new route put 0.2 pF on a `nand2_1` in the build stage (-1.44 ns). The
-  repair must keep the routed wires, or the path from the plan registers to `build_edit_q` must lose logic.
-- The SRAM read-data pins of the west-facing way (up to 95 fF against 64 fF) and one address input's slew.
-- Clock slew at the typical corner: 234 ps against 150 ps on four gated register-block clock pins in the slice, and
-  369 ps on ten spine pins in the top (the taps' delay cells).
-- The top: it must be placed and routed again on the routed slice's views (its wires touch the slice's inner metal
-  at 15 places), its spine nets exceed 300 fF and 2.5 ns after routing, and the APB scan chain ends on a
-  synchronizer's first stage (the stitcher is mended, not yet run). DRC of the merged layout had not finished when
-  its run was stopped.
-- Flat timing across the levels (sign-off's netlists and parasitics): no failing path crosses between the levels;
-  hold misses by 0.029 ns on 4 endpoints at the fast corner, 2 of them from the ports into `u_slice0`.
-- The scan shift simulation passes on the placed netlists. On the final slice netlist patterns came out 1 to 12
-  cycles early; the likely cause is a simulation race behind the clock tree, not yet confirmed.
-- `runs/signoff.csv` holds only the slice's recorded run; the top's first whole run was made without `--record`.
-- `make signoff` has not yet run from a clean checkout. The figures come from a kept build folder, built stage by
-  stage with the same make targets, except that the top's GDS merge and the views of the slice before its last
-  repair were run by hand, and that the top was built on the slice's clock-tree views.
+- Slice setup. Slice-26 misses by 0.262 ns on the port path from `cfg_wdata[14]` to the translation table's write
+  data. Its decision logic (the port's remap select, four levels of `buf_1` fanout) read 0.8 to 1.0 ns worse once
+  routed than before, so it passes only on the last repair's margin. The clean checkout of the earlier flow reads
+  -1.44 ns there.
+- Slice port skew: the buffers that now split clock wires over 300 um, added after the tree, put 18 port
+  registers up to 0.666 ns from the mean (limit 0.5 ns). The tree builder must balance them instead.
+- One SRAM data input of the west-facing way at 0.683 ns of slew against 0.595 ns.
+- The top (top-11): setup -0.383 ns from `u_bank_arbiter/core_ready` into the banks' lane data, hold -0.134 ns
+  into the `bank_ce` scan inputs, 44 spine pins over 300 fF and 43 over 2.5 ns of slew, and clock slew at the
+  typical corner (265 ps against 150 ps) on 15 spine register pins. It was built with the earlier flow; the
+  current one keeps margins for its spine nets and repairs it on extracted wires (not yet judged).
+- `levels` stays open while the slice is open.
+- Flat timing across the levels (sign-off's netlists and parasitics of slice-27 and top-11): the setup misses
+  are inside the levels but one slice endpoint whose worst path starts at a top port; hold misses by 0.134 ns
+  inside the top; 0.857 ns of skew over all registers at the slow corner.
+- Not run: the kit's extra DRC rules and density rules at the top (`extra_rules = false`, as a release of over
+  10,000 cells runs it), and antenna ratios across the slice's edge, since its abstract has no antenna values.
+- The clean checkout's `make signoff` reported FAIL for two reasons that were then mended on the same build: the
+  top's pending list still named four items that now pass, and `port-equiv` lacked a prerequisite (fixed at
+  6ae90da; it then passed). Its scan shift read the placed netlists; the bench now runs on the final ones and
+  passes there at both levels.
 - The proposed outline (above) is not built.
 
 ## Repository
