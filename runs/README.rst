@@ -39,6 +39,8 @@ Record                                 Decision
                                        the top's DRC, LVS, macros and crossings pass
 ``slice-09-repair-along-guides.rst``   the last repair routes along the kept global routes;
                                        margins at the SRAM pins, long clock wires buffered
+``top-08-spine-margins.rst``           repair margins at the top's placement, buffering at
+                                       its global route, and the last repair
 =====================================  =====================================================
 
 Runs marked stand-in used a throwaway netlist with the real ports and macros, built outside the

@@ -36,6 +36,9 @@ top-10,ete_top,rtl 21349dd,6_final (eco),-0.565,-1.4,-0.045,0,,478200,23980,top-
 slice-25,ete_slice,rtl ee63745,5_1_grt,-0.216,-0.4,0.021,0,,,,slice-09-repair-along-guides.rst
 slice-25,ete_slice,rtl ee63745,6_final (eco; flow extraction),-0.799,-12.7,0.040,,0,,,slice-09-repair-along-guides.rst
 slice-26,ete_slice,rtl ee63745,5_1_grt,0.070,0.0,-0.018,0,,,,slice-09-repair-along-guides.rst
-slice-26,ete_slice,rtl ee63745,6_final (eco),-0.262,-0.3,0.029,0,0,563250,,slice-09-repair-along-guides.rst
+slice-26,ete_slice,rtl ee63745,6_final (eco),-0.262,-0.3,0.029,0,0,563250,22984,slice-09-repair-along-guides.rst
 slice-27,ete_slice,rtl ee63745,6_final (eco; clean checkout),-1.441,-6.8,0.010,0,0,548308,22452,top-07-clean-checkout.rst
 top-11,ete_top,rtl 21349dd,6_final (eco; clean checkout),-0.383,-4.6,-0.134,0,0,478853,24008,top-07-clean-checkout.rst
+top-12,ete_top,rtl 21349dd,5_1_grt,-1.082,-122.7,-2.934,0,,,,top-08-spine-margins.rst
+top-12,ete_top,rtl 21349dd,6_final (eco),-0.288,-0.5,-0.037,0,0,499690,24959,top-08-spine-margins.rst
+slice-28,ete_slice,rtl ee63745,4_cts,0.470,,,,,,,slice-09-repair-along-guides.rst

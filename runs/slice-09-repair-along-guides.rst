@@ -64,3 +64,10 @@ from their mean at the slow corner, against 0.5 ns. The sign-off run of slice-26
 Still open: the decision logic's remap select stays sensitive to routing, since ``ABC_AREA`` leaves it in
 single-drive cells, the new clock buffers must be balanced by the tree builder instead of added after it, and
 a data input of the SRAM still misses its slew limit.
+
+A trial of the tree builder itself (slice-28, taken only to the tree) dropped the buffers after the tree and
+gave ``clock_tree_synthesis`` a cluster diameter of 100 um and ``-balance_levels``. On placement estimates at the
+slow corner the registers' clock arrivals then spread over 0.33 ns (2.143 to 2.469 ns) instead of 0.97 ns
+(2.177 to 3.147 ns in slice-26), the register block's latest arrival fell from 3.147 to 2.450 ns, and the
+worst clock pin slew was 0.175 ns against 0.146 ns. Whether that holds the typical-corner slew under 150 ps
+once routed is not yet known.
