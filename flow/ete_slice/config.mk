@@ -87,6 +87,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(COMMON_DIR)/cts.tcl
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
+export CLOCK_WIRE_LIMIT = 300
 export HOLD_SLACK_MARGIN = 0.05
 # Placement estimates read the long configuration paths 0.4 to 0.7 ns better than global route did, and the
 # routed slice read 0.6 ns worse than global route again (-0.845 ns extracted against -0.216 ns, run slice-25)
