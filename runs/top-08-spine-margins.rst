@@ -42,4 +42,8 @@ clock-wire repair of the tree step now also runs after the top's tap balancing, 
 is not yet confirmed. Setup across the levels still passes but for one port path into ``u_slice1``, and hold
 passes everywhere.
 
+The scan shift on the final netlists of top-12 and slice-26 passed: every chain at its length, 976 reset pins
+inactive in all 1,406 shift cycles, and the 14 reset-pipeline registers at both values. The strip check failed
+on utilization, 60.6% against its band of 48 to 60%, since the margins added cells at both levels.
+
 Top-12 was built in the kept build folder and not from a clean checkout.
