@@ -38,12 +38,23 @@ misses run from the port ``bm1_bytes[2]`` straight into ``u_slice1``, with no ce
 Flat timing on the same netlists and parasitics found the clock worse balanced across the levels: the top's
 mean insertion delay rose from 5.45 ns to 6.20 ns at the slow corner, and the slices' registers sit +0.21,
 +0.63, +0.88 and +1.04 ns after the top's (0.86 ns of skew over all registers in top-11, 2.46 ns now). The
-clock-wire repair of the tree step now also runs after the top's tap balancing, which is the likely cause; it
-is not yet confirmed. Setup across the levels still passes but for one port path into ``u_slice1``, and hold
+clock-wire repair of the tree step now also runs after the top's tap balancing, which top-13 confirmed as the
+cause. Setup across the levels still passes but for one port path into ``u_slice1``, and hold
 passes everywhere.
 
 The scan shift on the final netlists of top-12 and slice-26 passed: every chain at its length, 976 reset pins
 inactive in all 1,406 shift cycles, and the 14 reset-pipeline registers at both values. The strip check failed
 on utilization, 60.6% against its band of 48 to 60%, since the margins added cells at both levels.
 
-Top-12 was built in the kept build folder and not from a clean checkout.
+Top-13 left out the clock-wire repair after the taps' balancing (commit 2087108). Sign-off then read setup
+-0.137 ns on 3 endpoints (``u_core_bridge.cmd_addr[12]`` to ``u_spine.cfg_sel[3]``), hold passing, 6 pins over
+300 fF (321 fF) and 4 over 2.5 ns (3.0 ns), and port skew passing, but 731 ps of clock slew at the typical corner
+on 20 spine register pins, whose long clock wires are no longer split::
+
+  SIGNOFF OPEN ete_top (not signed off): 26 passed; open: slack, clocks, electrical, levels
+
+Flat timing confirmed the cause of top-12's imbalance: the slices' registers now sit +0.021, +0.040, -0.086 and
+-0.197 ns from the top's mean at the slow corner, and only the 3 setup paths inside the top fail. The wires
+must therefore be split before the taps are balanced, so that balancing counts their buffers.
+
+Top-12 and top-13 were built in the kept build folder and not from a clean checkout.
