@@ -69,5 +69,24 @@ A trial of the tree builder itself (slice-28, taken only to the tree) dropped th
 gave ``clock_tree_synthesis`` a cluster diameter of 100 um and ``-balance_levels``. On placement estimates at the
 slow corner the registers' clock arrivals then spread over 0.33 ns (2.143 to 2.469 ns) instead of 0.97 ns
 (2.177 to 3.147 ns in slice-26), the register block's latest arrival fell from 3.147 to 2.450 ns, and the
-worst clock pin slew was 0.175 ns against 0.146 ns. Whether that holds the typical-corner slew under 150 ps
-once routed is not yet known.
+worst clock pin slew was 0.175 ns against 0.146 ns.
+
+Slice-29 took that tree to sign-off, built in a separate build folder with the flow of slice-26 otherwise
+unchanged::
+
+  SIGNOFF OPEN ete_slice (not signed off): 25 passed; open: slack, clocks, electrical
+
+=======================  ==================  ==================
+Figure                   slice-26            slice-29
+=======================  ==================  ==================
+sign-off setup           -0.262 ns (1)       -0.023 ns (1)
+sign-off hold            +0.029 ns           +0.036 ns
+port skew                0.666 ns (18)       passes
+clock slew, typical      passes              253 ps (5 pins)
+SRAM input slew          0.683 ns            0.612 ns
+cell area                0.563 mm2           0.548 mm2
+=======================  ==================  ==================
+
+The last miss of setup is back in the decision logic (``plan_source_q[2]`` to ``build_edit_q[1]``). The long
+leaf wire of the gated register block ``g_register[25]`` is still there (253 ps at its far register), so the
+tree builder's clustering alone does not reach it.

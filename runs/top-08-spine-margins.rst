@@ -57,4 +57,9 @@ Flat timing confirmed the cause of top-12's imbalance: the slices' registers now
 -0.197 ns from the top's mean at the slow corner, and only the 3 setup paths inside the top fail. The wires
 must therefore be split before the taps are balanced, so that balancing counts their buffers.
 
-Top-12 and top-13 were built in the kept build folder and not from a clean checkout.
+A trial of that (top-14: the wires split at 300 um before the balancing) came out worse at once. The taps'
+target rose to 7.369 ns, and the last repair read -1.995 ns (TNS -247 ns) before routing, against -1.112 ns in
+top-13; sizing could not move it. The run was stopped there and the change left out. Its cause is not yet
+analysed.
+
+Top-12, top-13 and top-14 were built in the kept build folder and not from a clean checkout.
