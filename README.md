@@ -77,8 +77,8 @@ flops, the clock trees, hold buffers and repair buffers add the rest.
 - The clean checkout's `make signoff` reported FAIL for two reasons that were then mended on the same build: the
   top's pending list still named four items that now pass, and `port-equiv` lacked a prerequisite (fixed at
   6ae90da; it then passed). Its scan shift read the placed netlists; the bench now runs on the final ones and
-  passes there at both levels. Runs slice-26 and top-12 were built in a kept build folder, not from a clean
-  checkout.
+  passes there at both levels. Runs slice-26, slice-29, top-12 and top-13 were built in kept build folders, not
+  from a clean checkout, and no top has yet been built on slice-29.
 
 ## Repository
 
