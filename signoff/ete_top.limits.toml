@@ -64,3 +64,16 @@ min = 23.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 14
+
+# Outline at RTL freeze: all cells and macros of the routed levels (5.063 mm2) at 53% utilization,
+# a strip of about 4.5:1, 6497 um by 1480 um
+[[goal]]
+figure = "die_area_um2"
+min = 9400000
+max = 9850000
+
+[[goal]]
+figure = "aspect_ratio"
+value = "width_um / height_um"
+min = 4.2
+max = 4.8

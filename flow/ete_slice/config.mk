@@ -36,11 +36,12 @@ export ABC_CLOCK_PERIOD_IN_PS = 8695
 export REMOVE_ABC_BUFFERS = 1
 
 # Floorplan
-# The outline follows the first placed cell area. Slice origins at the top stand 1113.6 um apart, fifteen
+# The outline at RTL freeze (specification, Floorplan, Die outline at RTL freeze): the first routed slice's
+# cells and macros at about 58% of the core. Slice origins at the top stand 1187.84 um apart, sixteen
 # TopMetal1 strap pitches of 74.24 um and a whole number of 0.48 um sites, so that every slice's straps
 # meet the top's at the same phase; the width leaves a 39.36 um channel.
-export SLICE_WIDTH ?= 1074.24
-export SLICE_HEIGHT ?= 1240.0
+export SLICE_WIDTH ?= 1148.48
+export SLICE_HEIGHT ?= 1320.0
 export CORE_SPACE = 10.0
 export DIE_AREA = 0 0 $(SLICE_WIDTH) $(SLICE_HEIGHT)
 export CORE_AREA = $(CORE_SPACE) $(CORE_SPACE) \

@@ -41,14 +41,12 @@ export REMOVE_ABC_BUFFERS = 1
 export SYNTH_KEEP_MODULES = $(foreach slice,0 1 2 3,ete_reset_pipe$$ete_top.u_spine.g_reset[$(slice)].u_reset_pipe)
 
 # Floorplan
-# The strip is derived in the floorplan document: the top block at the west, four slices at the
-# east, 39.36 um apart on the 0.48 um site grid, and the spine above them.
-export TOP_WIDTH ?= 6200.0
-# The height keeps the spine at about 120 um above the lifted slices: with 97 um, global routing sent the
-# slices' read data under the slices and overflowed there.
-export TOP_HEIGHT ?= 1400.0
-export SLICE_WIDTH ?= 1074.24
-export SLICE_HEIGHT ?= 1240.0
+# The outline at RTL freeze (specification, Floorplan, Die outline at RTL freeze): the top block at the west,
+# four slices at the east, 39.36 um apart on the 0.48 um site grid, and the spine above them. The slices'
+# size is read from their abstract. The height keeps the spine at about 126 um above the lifted slices: with
+# 97 um, global routing sent the slices' read data under the slices and overflowed there.
+export TOP_WIDTH ?= 6497.0
+export TOP_HEIGHT ?= 1480.0
 export SLICE_CHANNEL = 39.36
 # Six rows under the slices: three for the mac ports' buffers and three inside the slices' keep-out
 export SLICE_LIFT = 22.68
@@ -123,7 +121,8 @@ export SETUP_SLACK_MARGIN = 0.5
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
 export FASTROUTE_TCL = $(COMMON_DIR)/fastroute.tcl
-export PRE_GLOBAL_ROUTE_TCL = $(COMMON_DIR)/route.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_route.tcl
+export ANTENNA_DIODE = sg13g2_antennanp
 # The flow's own repair at global route is replaced by a setup-only one
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(COMMON_DIR)/grt_repair.tcl

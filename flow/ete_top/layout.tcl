@@ -4,10 +4,15 @@
 # the south core edge, which leaves rows under them for the mac ports' buffers; the spine takes the band
 # above them. Origins are on the 0.48 um site grid, which place_macro would otherwise snap to, moving a slice
 # off the strap phase.
+proc ::slice_width {} {
+  return [expr {[[[ord::get_db] findMaster $::env(SLICE)] getWidth] / 1000.0}]
+}
+
 proc ::slice_origin {block index count} {
   set core [$block getCoreArea]
-  set pitch [expr {$::env(SLICE_WIDTH) + $::env(SLICE_CHANNEL)}]
-  set first [expr {[$core xMax] / 1000.0 - $::env(SLICE_WIDTH) - ($count - 1) * $pitch}]
+  set width [slice_width]
+  set pitch [expr {$width + $::env(SLICE_CHANNEL)}]
+  set first [expr {[$core xMax] / 1000.0 - $width - ($count - 1) * $pitch}]
   set first [expr {floor($first / 0.48) * 0.48}]
   return [list [expr {$first + $index * $pitch}] [expr {[$core yMin] / 1000.0 + $::env(SLICE_LIFT)}]]
 }

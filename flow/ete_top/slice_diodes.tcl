@@ -1,0 +1,83 @@
+# Antenna diodes across the slices' edge
+
+# The slice's abstract carries no antenna areas, so the router's antenna check cannot see the gates inside a
+# slice that a top net reaches, nor the top's gates that only a slice's output drives (the driver's diffusion
+# joins the net on a higher metal, inside the slice). Each such net gets a protection diode: beside the slice's
+# input pin, and beside every top gate that a slice output drives. Legalisation then moves them to free sites.
+set block [ord::get_db_block]
+set diode_master [[ord::get_db] findMaster $::env(ANTENNA_DIODE)]
+if {$diode_master eq "NULL"} {
+  error "slice_diodes: no master $::env(ANTENNA_DIODE)"
+}
+set diode_pin ""
+foreach mterm [$diode_master getMTerms] {
+  if {[$mterm getSigType] eq "SIGNAL"} {
+    set diode_pin [$mterm getName]
+  }
+}
+set diode_width [$diode_master getWidth]
+set diode_height [$diode_master getHeight]
+set core [$block getCoreArea]
+
+proc ::slice_diode_place {block master pin net x y count} {
+  set core [$block getCoreArea]
+  set x [expr {max([$core xMin], min($x, [$core xMax] - [$master getWidth]))}]
+  set y [expr {max([$core yMin], min($y, [$core yMax] - [$master getHeight]))}]
+  set inst [odb::dbInst_create $block $master "slice_diode_$count"]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  [$inst findITerm $pin] connect $net
+}
+
+set count 0
+set inputs 0
+set loads 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $::env(SLICE)} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set direction [[$iterm getMTerm] getIoType]
+    if {$direction eq "INPUT"} {
+      # Beside the slice's pin, just outside the slice's edge nearest to it
+      set box [$iterm getBBox]
+      set slice_box [$inst getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      if {$y >= [$slice_box yMax] - 1000} {
+        set y [$slice_box yMax]
+      } elseif {$y <= [$slice_box yMin] + 1000} {
+        set y [expr {[$slice_box yMin] - $diode_height}]
+      }
+      slice_diode_place $block $diode_master $diode_pin $net $x $y $count
+      incr count
+      incr inputs
+    } elseif {$direction eq "OUTPUT"} {
+      # Beside each standard cell that the slice's output drives
+      foreach load [$net getITerms] {
+        set load_inst [$load getInst]
+        if {$load_inst eq $inst || [[$load getMTerm] getIoType] ne "INPUT"} {
+          continue
+        }
+        if {[[$load_inst getMaster] isBlock]} {
+          continue
+        }
+        lassign [$load_inst getLocation] x y
+        slice_diode_place $block $diode_master $diode_pin $net [expr {$x - $diode_width}] $y $count
+        incr count
+        incr loads
+      }
+    }
+  }
+}
+puts "slice_diodes: $count diodes, $inputs at slice inputs and $loads beside gates that a slice drives"
+if {$inputs == 0} {
+  error "slice_diodes: no slice input found"
+}
+global_connect
+detailed_placement
+check_placement -verbose
