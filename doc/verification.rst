@@ -1,74 +1,225 @@
 Verification
 ============
 
-The design is verified at the top level by one self-checking testbench, written from the specification and the
-interface page, with a reference model that computes every output frame and counter from the input frames and the table
-contents. The slice is tested where it stands, as its four instances in the top. The testbench runs under Verilator;
-sign-off runs it on the RTL, on the synthesized netlist and on the final netlist.
+Balkhash-ETE is verified at the top level by one self-checking testbench (``tb/``), written from the interface
+specification. A reference model (``model/ete_model.sv``) computes every output frame and counter event from the input
+frames, the registers and the table contents. The slice is tested where it stands, as the four instances in the top.
+Sign-off runs the bench on the RTL, the synthesized netlist and the final netlist of each level, and our own scripts
+add a four-state simulation, a scan shift simulation and the two port checks.
 
-Testbench runs
---------------
+The testbench
+-------------
 
-============================== ==================================================================================
-Run                            What it covers
-============================== ==================================================================================
-``workload``                   60-byte frames with PUSH 2 on all four slices; the rate per slice (``slice_mpps``), the
-                               14-cycle bound on every frame; its activity gives the power figures
-``latency``                    every action with both values of ``select``, none and miss, 0, 1 and 2 tags, 16
-                               lengths, untagged removal and remap; the largest latency (``latency_cycles``)
-``tables``                     the same traffic twice with a core reset between, the second time with translation
-                               and membership writes; the output streams must match cycle for cycle, and every table
-                               operation must end within its bound
-``corner``                     POP 2 and SWAP 2 against 0, 1 and 2 tags, gaps in ``bm_valid`` before beat 1, frames
-                               of 1 to 20 bytes, a TPID with no room for its TCI, errored frames, way 0 winning,
-                               invalid entries, non-member ports
-``stalls``                     ``mac_ready`` stalls of 1 to 120 cycles and random back-pressure, five 48-byte frames
-                               then 60-byte frames, line rate of pushed frames
-``apb``                        reset values, access times at 60 clock phases against the interface table, refused
-                               accesses, table reads and writes, counter reads during traffic
-``random`` (two seeds)         random tables, registers, TPIDs, frames of 12 to 300 bytes, gaps and back-pressure
-``reset_core``                 core resets in traffic at the minimum length and longer, with the frame tail kept
-                               offered, and at each point of a register access
-``reset_apb``                  APB resets at each point of a write, then an access in the first cycle after
-``reset_both``                 both resets together and overlapping in each order, from a state left by traffic
-============================== ==================================================================================
+The bench runs under Verilator with every register and SRAM word starting at a random value. In every run it checks
+the following, and a run passes only if it ends with no error:
 
-Own checks
-----------
+- Every beat at a ``mac`` port against the model's frame (data bytes, ``sop``, ``eop``, ``bytes``, ``port``, ``err``),
+  frames in order, no discarded frame at ``mac``, and a beat that waits for ``mac_ready`` held unchanged.
+- ``bm_ready`` and ``mac_valid`` low from a core reset until 512 cycles after it ends, ``bm_ready`` high within 530
+  cycles, no beat taken at ``bm`` in between, and ``apb_pready`` low while ``apb_rst_n`` is low.
+- The 14-cycle latency bound on every frame whose first two beats were taken in consecutive cycles and which saw
+  ``mac_ready`` high from its first beat on.
+- Every APB access against the error rules of the interface specification and against access-time ranges that
+  contain those of its table (Access time), and every register read against the model. Counters read during traffic
+  must lie between the events surely counted and those possibly counted, and read after the traffic has drained they
+  must equal the model's.
+- ``TBL_CMD.busy`` clear within 24 cycles of a table command.
 
-Besides sign-off, the project runs these checks of its own. Each was seen to fail on a kept bad input.
+================== ==================================================================================================
+Run                Stimulus and what it adds
+================== ==================================================================================================
+``workload``       60-byte untagged frames on all four slices, PUSH 2 on ports 8s and 8s+1, for 2,300 cycles.
+                   Measures the rate per slice from the output ``sop`` cycles (frames 20 to the sixth last) and fails
+                   below 23.0 Mpps. Every frame must meet the latency bound. Its activity gives the power figures.
+``latency``        16 cases (every action with both values of ``select``, none, miss, untagged removal, a non-identity
+                   remap) with 0, 1 and 2 tags and 16 lengths from 12 to 256 bytes, 768 frames in random order. All
+                   must be checked against the bound. Reports the largest latency.
+``tables``         260 single-tagged 60-byte frames per slice, run twice with a core reset between, the second time
+                   with 13 table commands during the traffic (writes of the entries and VLAN in use with their own
+                   values, writes of unused ones, reads). Every ``bm`` and ``mac`` beat must be taken in the same cycle
+                   with the same content both times.
+``corner``         POP 2 and SWAP 2 against 0, 1 and 2 tags, gaps of 1 to 12 cycles before beat 1, frames of 1 to 20
+                   bytes, a TPID with no room for its TCI (14 to 19 bytes), errored frames of 12 to 161 bytes, way 0
+                   winning a double hit, a key miss in way 0 falling through to way 1, an invalid entry, an untagged
+                   port and a non-member port.
+``stalls``         ``mac_ready`` stalls of 1 to 120 cycles and 1,500 cycles of random back-pressure in mixed traffic,
+                   then five 48-byte frames followed by 60-byte frames that must leave exactly 4 cycles apart, and
+                   frames of 72 to 120 bytes with PUSH 1 or PUSH 2 that must leave one beat per cycle.
+``apb``            Refusals while the core clears, reset values of every register, unmapped and read-only
+                   addresses, accesses at 60 phases of ``apb_clk`` against ``core_clk``, back-to-back accesses,
+                   walking-one table addresses, table register writes while busy (also with a 4 ns ``apb_clk``),
+                   counter reads during traffic, and an access in the first cycle after a core reset.
+``random`` (seeds  Random VLANs, TPIDs, PVIDs, remap rows and translation entries, frames of 12 to 300 bytes with 0 to 2
+1 and 2)           tags, 10% errored, gaps, back-pressure of 50 to 99% and stalls.
+``reset_core``     Six core resets in mixed traffic at a random phase, three of 4 cycles and three of 5 to 30, with the
+                   frame in progress dropped or its tail kept offered. Then a 4-cycle core reset at 36 points, 0.9
+                   core cycles apart, over the 31 cycles from the start of a register access, which span the access
+                   and the core's side of its handshake, with traffic stopped.
+``reset_apb``      A 4-cycle APB reset in each ``apb_clk`` cycle 0 to 12 of a write to a slice register, ``TBL_DATA_LO``
+                   and ``TBL_CMD``, in traffic, with a read in the first cycle after that must show the old or the new
+                   value. Then four APB resets of 4 to 7 cycles in traffic, each followed by an access in its first
+                   cycle.
+``reset_both``     300 cycles of frames offered from the random start, then both resets together, then four rounds
+                   in traffic (both at once, core first, APB first, and both in the middle of a slice register write).
+                   After each round, an access in the first cycle and a check of the power-on state (registers,
+                   tables, counters).
+================== ==================================================================================================
 
-=================================== ================================================ ===================================
-Check                               What it shows                                     Bad input
-=================================== ================================================ ===================================
-``make fourstate``                  In Icarus, with every input unknown until reset   an output FIFO count without reset
-                                    ends, no control output of the top or of any
-                                    slice is unknown after reset
-``make scan-shift``                 On the final netlists (``SCAN_STAGE`` selects     a register taken out of a chain
-                                    another stage), a pattern shifted through every
-                                    chain appears at its scan output after exactly
-                                    the chain's length; no reset pin is active
-                                    during shift, and every reset-pipeline register
-                                    holds both values. Registers get 0.1 ns from
-                                    clock to Q by SDF, since the kit's models have
-                                    none and Icarus otherwise lets a register behind
-                                    the clock tree take its neighbour's new value
-``make check-floorplan-bad``        The floorplan and scan check names each fault     a placed design with seven faults
-``make flat-timing``                Flat OpenSTA of both levels' netlists and SPEF,   the slice's first clock-tree levels
-                                    both modes, slow and fast corners, one session    swapped for delay cells
-                                    each; no negative setup or hold slack, and the
-                                    clock arrival of each level's registers
-``make strip-check``                Utilization of the whole strip, channels          a slice moved east, a doubled core
-                                    between slices, the total of placed cells, no     and a TopMetal2 strap in a slice
-                                    TopMetal2 in either level's GDS (which also
-                                    settles the kit's TopMetal2 spacing rule TM2.bR)
-=================================== ================================================ ===================================
+Demands and results
+-------------------
+
+The results come from the sign-off runs of the clean checkout at commit 99e3a38 (runs slice-27 and top-11) and of
+run slice-29 (commit 75e42d3), whose function checks gave the same figures as slice-27. The RTL, the model and the
+bench have not changed since 99e3a38. For this record we also ran ``make fourstate`` and ``make fourstate-bad`` at
+commit b442cba in a separate checkout. Sign-off was not run for it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 34 26
+
+   * - Demand
+     - Covered by
+     - Last result
+     - Not covered
+   * - Sustained workload at 23 Mpps per slice
+     - ``workload``
+     - 23.002 Mpps on every slice, and all 1,852 frames within 14 cycles (largest 13). Passes on the RTL and on both
+       netlists of each level (slice-27, top-11, slice-29). Goal ``bench_slice_mpps`` met (top-11).
+     -
+   * - Latency of at most 14 cycles
+     - ``latency``, and the bound in every run
+     - Largest 14, all 768 frames checked. Goal ``bench_latency_cycles`` met (top-11).
+     - The pipeline's own figures of 12 and 13 cycles are not checked.
+   * - Activity for power from the workload
+     - sign-off power on ``workload``
+     - 24.66 mW per slice (slice-27), 23.78 mW (slice-29), 121.7 mW for the top (top-11), typical corner.
+     - Partly. The power window is not set, so the figure averages the whole 34.4 us run, including the 12.5 us of
+       configuration before the frames.
+   * - Bench on the RTL and on the netlists
+     - sign-off bench and gatesim
+     - All eleven runs pass on the RTL, and on the synthesized and final netlists from three random starts and
+       from all ones (slice-27, top-11, slice-29).
+     -
+   * - Each reset alone in mid-traffic
+     - ``reset_core``, ``reset_apb``
+     - Pass (slice-27, top-11, slice-29). Eleven frame tails were offered after a core reset.
+     -
+   * - An access in the first cycle after each reset
+     - ``reset_core``, ``reset_apb``, ``reset_both``, ``apb``
+     - Pass. After a core reset the access is refused, since the core is clearing. The beats offered at ``bm``
+       during the reset are taken from the first cycle of ``bm_ready``.
+     - The first APB access after the core becomes ready follows a poll of ``STATUS``, not its first cycle.
+   * - Each reset at its minimum length (4 cycles of its clock), alone
+     - ``reset_core``, ``reset_apb``
+     - Pass. The bench holds a reset low across exactly four rising edges of its clock (3.1 to 4.8 cycles of low
+       time).
+     -
+   * - Both resets at their minimum length together
+     - ``reset_both``
+     - Pass, at once and overlapping in both orders, with the power-on state checked after each.
+     -
+   * - Resets from a random start state
+     - ``reset_both``, gatesim
+     - Pass. Both resets together from the uninitialised RTL (one Verilator seed), and every run from three random
+       starts and all ones on both netlists.
+     - Partly. In ``reset_both`` the first APB reset spans only two or three ``apb_clk`` edges, below its minimum.
+       No run resets one domain alone from a random start, because the bench begins every run with both resets.
+   * - Resets in each cycle of a transfer between clocks
+     - ``reset_core``, ``reset_apb``
+     - Pass. Core reset: 12 accesses refused, 9 completed while meeting the reset, 15 done before it. APB reset: 32
+       writes taken, 7 not taken, none in part.
+     - Partly. Both resets together meet one point of a transfer (47 ns into a write), at 20 and 9 cycles rather than
+       the minimum.
+   * - No port accepts a transfer while its logic is in reset
+     - every run
+     - Pass.
+     -
+   * - Four-state: no control output unknown after reset
+     - ``make fourstate``
+     - FOURSTATE PASS (clean checkout, and our run at b442cba). Every slice sent one frame and gave two counter
+       events.
+     - RTL only. ``mac_data``, ``mac_bytes``, ``mac_port``, ``apb_prdata`` and ``scan_out`` are not checked.
+   * - Scan shift through every chain
+     - ``make scan-shift``
+     - SCAN PASS on the final netlists of slice-27 and top-11: all 21 chains at their lengths, 974 reset pins
+       inactive in all 1,406 shift cycles, all 14 reset-pipeline registers at 0 and 1. The ``make signoff`` item
+       itself read the placed netlists, and passed.
+     - Shift only, no capture. Not run on slice-29.
+   * - Coverage of 90% of lines and branches
+     - sign-off coverage, all runs
+     - Slice 99.48% of lines (573 of 576) and 99.18% of branches (243 of 245), slice-27 and slice-29. Top 99.64%
+       (834 of 837) and 99.43% (351 of 353), top-11.
+     - The places listed under Coverage.
+   * - Mutants, 26 of 30 and 14 of 20 in control logic
+     - sign-off mutants
+     - Slice 27 of 30 and 20 of 20 (slice-27, slice-29). Top 27 of 30 and 19 of 20 (top-11).
+     - The survivors listed under Mutants.
+   * - Final netlist equal to the synthesized one and to the RTL
+     - sign-off equiv and rtl
+     - Pass at both levels (slice-27, top-11, slice-29).
+     - Functional mode only. At the top, 8 of 14,496 points (APB request address bits) rest on 64 random runs of
+       20,000 cycles.
+   * - Clock-domain crossings
+     - sign-off crossings
+     - Every crossing of the top has its listed scheme and structure (top-11). The slice has none.
+     - The stability of qualified data is left to the bench.
+   * - Port check 1, sky130 netlist equivalent to IHP's
+     - ``make port-equiv``
+     - Both parts equivalent, 8,488 register clocks alike, both planted faults found. It failed in the clean run
+       on a missing prerequisite, and passed on the same build after 6ae90da.
+     - The IHP side is the port synthesis, not the flow's netlist. The wrappers and synchronizers are cut out.
+   * - Port check 2, same streams and cycles on both netlists
+     - ``make port-sim``
+     - 1,852 ``bm`` and 2,315 ``mac`` beats per slice identical, the last in cycle 3,646 (clean checkout).
+     - Only ``workload``, in functional mode, on the same port synthesis.
+   * - Each own check fails on a bad input
+     - the ``*-bad`` targets
+     - ``fourstate-bad`` reported ``mac*_valid`` unknown in core cycle 13 (our run at b442cba).
+       ``check-floorplan-bad`` named all 16 faults (clean checkout). The port check's faults are above.
+     - ``scan-shift-bad``, ``flat-timing-bad`` and ``strip-check-bad`` have no kept result and were not rerun. They
+       are in neither ``make signoff`` nor CI.
+
+Sign-off also asks the project's own scripts for flat timing across the levels and for the targets that the
+``signoff`` command does not measure. ``make flat-timing`` is open at -0.137 ns of setup on 3 paths inside the top with
+hold met (sign-off outputs of slice-26 and top-13). ``make strip-check`` passed in the clean checkout (59.7% of the
+strip, 39.36 um channels, no TopMetal2 in either GDS, which also keeps the kit's TM2.bR spacing) and is open at 60.6%
+on slice-26 and top-12. CI (``make ci``) runs the lock, design, bench, coverage and mutant checks of both levels on
+every landing, and its logs are not kept with these runs. Two demands do not apply. No SBY or EQY proof is run (the
+port proof uses ABC), and the constraints set no clock-path slew limit.
+
+Design review cases
+-------------------
+
+==== ========================================================== ======================================================
+Case Covered by                                                 Last result and limits
+==== ========================================================== ======================================================
+1    ``tables``                                                 Pass. The writes that meet the traffic keep their
+                                                                values, so that the two streams can be compared.
+2    ``workload``, bound on every frame                         Pass, largest 13
+3    ``corner``, double tags with gaps before beat 1            Pass
+4    floorplan check in CI, ``make strip-check``                Channels 39.36 um. Utilization 59.7% (clean checkout),
+                                                                60.6% and open (slice-26, top-12)
+5    ``apb``, 60 clock phases                                   Pass, seen 5 to 7 and 7 to 8 cycles. The bench accepts
+                                                                4 to 7 and 6 to 10, and 4 more after a core-domain
+                                                                access, which is looser than the table.
+6    ``reset_core``, ``reset_apb``, ``reset_both``              Pass
+7    scan shift, reset-pipeline registers at 0 and 1            Pass (final netlists of slice-27 and top-11)
+8    ``corner``, 1 to 20 bytes, POP 2 and SWAP 2 on 0 to 2 tags Pass
+9    ``corner``, errored frames                                 Pass
+10   ``reset_core``, four-state simulation                      Pass
+11   top global route                                           No overflow (top-11 to top-13)
+12   ``latency``, POP 1 and POP 2                               Pass, bound only
+13   ``reset_core``, tail kept offered                          Pass, 11 tails
+14   ``reset_apb``, each cycle of a write                       Pass
+15   ``stalls``                                                 Pass
+16   ``latency``, both values of ``select``                     Pass
+17   runs slice-13 and slice-16                                 No overflow
+==== ========================================================== ======================================================
 
 Coverage
 --------
 
-Coverage of the RTL runs in CI for both levels, over all eleven runs together. The top reaches 99.6% of
-lines (833 of 836) and 99.4% of branches, against sign-off's 90%. Two places are never reached:
+Two places are never reached, at either level.
 
 ========================================================= ===========================================================
 Place                                                     Why no run reaches it
@@ -82,11 +233,10 @@ responses                                                 build. Builds wait for
                                                           register has one entry, so its index never advances.
 ========================================================= ===========================================================
 
-Mutants that survive
---------------------
+Mutants
+-------
 
-Both levels pass the mutant bars of sign-off. The mutants below survive. Each was examined for a test at the ports, and
-none was found within what the specification promises.
+Each survivor was examined for a test at the ports, and none was found within what the specification promises.
 
 ========================================================= ===========================================================
 Mutant                                                    Why no port-level test sees it
@@ -105,17 +255,19 @@ top, slice clear index bit inverted                       The clear sweep visits
                                                           order and ends in the same cycle.
 slice, ``ete_slice_regs`` request flag without reset      A stray configuration return after a reset reaches the core
                                                           only after the APB side has dropped its request.
-slice, ``ete_decision`` untagged bit of a stored response The branch cannot be reached: at most one membership response
-                                                          waits for its frame.
+slice, ``ete_decision`` untagged bit of a stored response The branch cannot be reached, because at most one membership
+                                                          response waits for its frame.
 slice, ``ete_flow_control`` end-of-frame cancel limit     It adds one idle input cycle during a backlog drain after
-                                                          heavy stalls, which the bench cannot predict from the ports;
-                                                          latency only improves.
+                                                          heavy stalls, which the bench cannot predict from the ports.
+                                                          Latency only improves.
 ========================================================= ===========================================================
 
 Not checked
 -----------
 
+- A table write that changes an entry while frames look it up, and so the order of a write and a lookup of the same
+  entry.
 - That ``bm_ready`` does not depend on ``bm_valid`` in the same cycle (it comes from a register by construction).
 - Counter wrap at 32 bits.
-- Scan capture; the scan check covers shift only.
-- The exact 12 and 13-cycle pipeline figures; only the 14-cycle bound is checked, since it is the interface's promise.
+- Scan capture. The scan simulation covers shift only.
+- Anything on slice-29 at the top level. No top has been built on it.
