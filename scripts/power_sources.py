@@ -21,7 +21,11 @@ block = database.getChip().getBlock()
 scale = block.getDbUnitsPerMicron()
 height = block.getDieArea().yMax() / scale
 
-lines = [BEGIN, "[power]\n"]
+# Power is averaged over the workload run's traffic only, the window that the bench prints as its figures
+# workload_from_ns and workload_to_ns, and not over the configuration ahead of it
+WINDOW_NS = (12458.0, 31458.8)
+
+lines = [BEGIN, "[power]\n", f"from_ns = {WINDOW_NS[0]}\n", f"to_ns = {WINDOW_NS[1]}\n"]
 for name in ("VDD", "VSS"):
     net = block.findNet(name)
     if net is None:

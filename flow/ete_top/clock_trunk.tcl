@@ -156,5 +156,6 @@ set apb_net [[[$block findBTerm apb_clk] getNet] getName]
 set tap_nets [lmap tap [dict values $::clock_taps] {[[$tap findITerm X] getNet] getName}]
 set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets \
   -distance_between_buffers $::env(CTS_BUF_DISTANCE) -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) -balance_levels \
   -clk_nets [join [concat $tap_nets $gated [list $apb_net]]]]
 puts "clock_trunk: tree built on [llength $tap_nets] taps, [llength $gated] gated nets and $apb_net"

@@ -96,6 +96,10 @@ export POST_RESIZE_TCL = $(COMMON_DIR)/resize.tcl
 export CAP_MARGIN = 40
 export SLEW_MARGIN = 30
 export GRT_REPAIR_BUFFERS = 1
+export GRT_CAP_MARGIN = 40
+export GRT_SLEW_MARGIN = 40
+export GRT_REPAIR_SETUP = 1
+export GRT_SETUP_MARGIN = 0.3
 export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/place.tcl
 
 # Clock tree
@@ -105,10 +109,15 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_DIR)/clock_trunk.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/clock_balance.tcl
 export TRUNK_CELL = sg13g2_buf_16
-export TRUNK_SPACING = 400
+# Routed, each trunk stage of 400 um took 0.11 to 0.2 ns at 40 to 70 ps of slew (run top-13), so the stages are
+# longer: every stage and delay cell below the trunk's common part costs the 5% derate twice
+export TRUNK_SPACING = 800
 export TAP_CELL = sg13g2_buf_8
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
+# A spine tap's registers spread over a slice's width, and leaf wires up to the tree builder's choice gave 731 ps
+# of clock slew at the typical corner (run top-13). Clusters stay within 100 um, as in the slice.
+export CTS_CLUSTER_DIAMETER = 100
 # Delay cells for the taps, with a first guess of their step at the slow corner in ns
 export BALANCE_CELLS = sg13g2_dlygate4sd3_1 0.6 sg13g2_buf_2 0.12
 export BANK_CLOCK_LEAD = 0.5
