@@ -214,3 +214,5 @@ include tests/fourstate/fourstate.mk
 include tests/scan/scan.mk
 include flow/sky130/sky130.mk
 include scripts/own_checks.mk
+include scripts/antenna.mk
+include scripts/views.mk

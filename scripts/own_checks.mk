@@ -108,8 +108,9 @@ strip-check-bad:
 # Every level is built to GDS and signed off, then the project's own checks run. Items joined by '+' run side by
 # side (the top is built while the slice is judged). Every item runs whatever failed before it. An own check
 # that fails while signoff/pending lists its name is open, as sign-off's own items are.
-SIGNOFF_ITEMS ?= slice-final top-final+signoff-slice signoff-top fourstate scan-shift flat-timing strip-check \
-  check-floorplan-bad port-equiv port-sim
+SIGNOFF_ITEMS ?= slice-final top-final+signoff-slice signoff-top+antenna-strict+views fourstate scan-shift flat-timing \
+  strip-check check-floorplan-bad+fourstate-bad+scan-shift-bad+strip-check-bad+flat-timing-bad+antenna-strict-bad+views-bad \
+  port-equiv port-sim
 SIGNOFF_LOGS = $(OWN_DIR)/signoff
 SIGNOFF_PENDING ?= signoff/pending
 

@@ -22,3 +22,25 @@ foreach {corner factor} {slow 1.12 fast 0.88} {
     {*}$words -corner $corner
   }
 }
+
+# Long clock wires
+# The top's trunk nets read 0.65 ohm/um and 0.17 fF/um once routed (run top-11), on Metal4 and Metal5, where the
+# platform estimates every clock wire at 2.49 ohm/um. Balanced on that estimate, the taps near the clock pin got
+# up to 0.8 ns too much delay (run top-13). CLOCK_WIRE_LAYER gives clock wires that layer's values instead.
+if {[env_var_exists_and_non_empty CLOCK_WIRE_LAYER]} {
+  set clock_rc {}
+  foreach line $rc_lines {
+    set words [string trim $line]
+    if {[lindex $words 0] eq "set_layer_rc" && [lindex $words [expr {[lsearch -exact $words -layer] + 1}]] eq $::env(CLOCK_WIRE_LAYER)} {
+      set clock_rc [list [lindex $words [expr {[lsearch -exact $words -resistance] + 1}]] \
+        [lindex $words [expr {[lsearch -exact $words -capacitance] + 1}]]]
+    }
+  }
+  if {$clock_rc eq {}} {
+    error "layer_rc: no values for clock layer $::env(CLOCK_WIRE_LAYER)"
+  }
+  foreach {corner factor} {slow 1.12 fast 0.88} {
+    set_wire_rc -clock -corner $corner -resistance [lindex $clock_rc 0] \
+      -capacitance [expr {[lindex $clock_rc 1] * $factor}]
+  }
+}

@@ -80,6 +80,7 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(COMMON_DIR)/scan_stitch.tcl
 
 # Wire parasitics at sign-off's corners (slow and fast capacitance factors)
 export LAYER_PARASITICS_FILE = $(COMMON_DIR)/layer_rc.tcl
+export CLOCK_WIRE_LAYER = Metal4
 
 # Placement
 export PLACE_DENSITY = 0.60
