@@ -125,6 +125,12 @@ $(1)-count:
 	$$(ORFS_$(1)) run RUN_SCRIPT=flow/common/cell_count.tcl RUN_LOG_NAME_STEM=$$(COUNT_STAGE)_cell_count \
 	  COUNT_STAGE=$$(COUNT_STAGE)
 
+# Cells of one stage's database by class (logic, registers, ties, clock tree, hold, repair and port buffers)
+.PHONY: $(1)-cells
+$(1)-cells:
+	$$(ORFS_$(1)) run RUN_SCRIPT=flow/common/cell_classes.tcl RUN_LOG_NAME_STEM=$$(COUNT_STAGE)_cell_classes \
+	  COUNT_STAGE=$$(COUNT_STAGE)
+
 # Timing of one stage's database in every sign-off mode (TIMING_STAGE: 3_place, 4_cts, 5_1_grt, 6_final)
 TIMING_STAGE ?= 3_place
 $(1)-timing:

@@ -41,6 +41,8 @@ Record                                 Decision
                                        margins at the SRAM pins, long clock wires buffered
 ``top-08-spine-margins.rst``           repair margins at the top's placement, buffering at
                                        its global route, and the last repair
+``cells-01-growth.rst``               where the cells between synthesis and the routed strip
+                                       come from, by class and stage; candidates for removal
 =====================================  =====================================================
 
 Runs marked stand-in used a throwaway netlist with the real ports and macros, built outside the

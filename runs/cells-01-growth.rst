@@ -1,0 +1,231 @@
+Cell count from synthesis to the routed strip
+=============================================
+
+The strip synthesizes to 81,851 standard cells (4 x 15,988 in the slice and 17,899 in the top, macros
+aside), close to the specification's estimate of about 82,000 placed cells. The clean checkout's routed strip
+holds 113,816 (4 x 22,452 in slice-27 and 24,008 in top-11). The README's 116,895 is the same count on
+slice-26 and top-12. To find where the 32,000 cells come from, we put every instance of every stage database
+of slice-27, top-11 and slice-29 into a class, by its master, by its place in the clock network and by the
+name that the tool that made it gives it (``flow/common/cell_classes.tcl``)::
+
+  CELL_DB=build/ete_slice/results/ihp-sg13g2/ete_slice/eco/6_final.odb \
+    openroad -no_init -exit -threads 1 flow/common/cell_classes.tcl
+
+With ``CELL_SDC`` and, for each corner, ``CELL_LIBERTY_<corner>`` and ``CELL_SPEF_<corner>`` set, the script
+also reads the slack at every repair and hold buffer. Without ``CELL_DB`` it reads ``COUNT_STAGE`` from the
+flow's results, as ``cell_count.tcl`` does.
+
+Classes
+-------
+
+=============================  ==================================================================================
+Class                          Recognised by
+=============================  ==================================================================================
+registers                      ``sg13g2_sdf*`` (scan) and ``sg13g2_df*`` (plain)
+clock gates                    ``sg13g2_slgcp_1``
+logic                          any other master under a synthesis name (``_1234_``, or one holding ``$``)
+synthesis buffers              a buffer under a synthesis name
+ties, antenna diodes           ``sg13g2_tie*``; ``sg13g2_antennanp`` (``ANTENNA_*``, ``slice_diode_*``)
+clock tree                     buffers and inverters met on the way back from a ``CLK``, ``A_CLK`` or slice
+                               ``core_clk`` pin: ``clkbuf_*`` (tree), ``delaybuf_*`` (latency balancing),
+                               ``clk_trunk_*`` and ``clk_tap_*`` (the top's trunk), ``clk_delay_*`` (its tap
+                               delays), ``wire*`` (clock wire repair)
+clock dummy loads              ``clkload*``, whose outputs are open
+hold buffers                   ``hold*``
+setup repair buffers           ``rebuffer*``, ``split*``, ``clone*``
+design-rule repair buffers     ``fanout*``, ``wire*``, ``max_length*``, ``load_slew*``, ``max_cap*``
+port buffers                   ``input*``, ``output*``
+other                          anything else, printed with examples
+fillers, tap cells             not placed cells
+=============================  ==================================================================================
+
+No instance fell into ``other`` at any stage, no clock-network cell carried a name outside the clock classes,
+and the latch and tap classes stay empty (the kit has no tap cell, and ``flow/common/tapcell.tcl`` only cuts
+rows). The script's placed count agrees with the strip check's at the final stage.
+
+Slice (slice-27)
+----------------
+
+Stages are ``base/1_synth`` to ``base/5_route``, then ``eco/5_route`` and ``eco/6_final``.
+
+============================  =========  =========  =========  =========  =========  =========  =========  =========
+Class                         synth      floorplan  place      cts        grt        route      eco route  final
+============================  =========  =========  =========  =========  =========  =========  =========  =========
+plain registers               4,983      0          0          0          0          0          0          0
+scan registers                0          4,983      4,983      4,983      4,983      4,983      4,983      4,983
+clock gates                   62         62         62         62         62         62         62         62
+logic                         10,032     10,032     10,032     10,032     10,032     10,032     10,032     10,032
+synthesis buffers             902        0          0          0          0          0          0          0
+tie cells                     9          4,490      562        562        562        562        562        562
+antenna diodes                0          0          0          0          58         84         138        138
+clock tree (``clkbuf``)       0          0          0          1,908      1,908      1,908      1,908      1,908
+clock dummy loads             0          0          0          469        469        469        469        469
+clock latency (``delaybuf``)  0          0          0          60         60         60         60         60
+hold buffers                  0          0          0          190        190        190        258        258
+setup repair buffers          0          0          0          0          0          0          0          0
+design-rule repair buffers    0          0          3,400      3,399      3,490      3,490      3,518      3,518
+port buffers                  0          0          462        462        462        462        462        462
+placed cells                  15,988     19,567     19,501     22,127     22,276     22,302     22,452     22,452
+fillers                       0          0          0          0          0          113,976    113,446    113,446
+SRAM macros                   2          2          2          2          2          2          2          2
+============================  =========  =========  =========  =========  =========  =========  =========  =========
+
+Slice-29 follows the same counts up to the floorplan. Its flow put 186 more ``wire`` buffers in at placement
+(3,583 design-rule buffers), and its tree, with a 100 um cluster diameter and balanced levels, has 1,841
+``clkbuf``, 424 dummy loads and 59 ``delaybuf``. It ends with 247 hold buffers, 3,689 design-rule buffers,
+150 diodes and 22,511 placed cells.
+
+Top (top-11)
+------------
+
+============================  =========  =========  =========  =========  =========  =========  =========  =========
+Class                         synth      floorplan  place      cts        grt        route      eco route  final
+============================  =========  =========  =========  =========  =========  =========  =========  =========
+plain registers               3,530      0          0          0          0          0          0          0
+scan registers                0          3,530      3,530      3,530      3,530      3,530      3,530      3,530
+clock gates                   97         97         97         97         97         97         97         97
+logic                         12,219     12,219     12,219     12,219     12,219     12,219     12,219     12,219
+synthesis buffers             2,029      0          0          0          0          0          0          0
+tie cells                     24         2,404      300        300        300        300        300        300
+antenna diodes                0          0          0          0          252        316        410        410
+clock tree (``clkbuf``)       0          0          0          1,397      1,397      1,397      1,397      1,397
+clock dummy loads             0          0          0          81         81         81         81         81
+clock latency (``delaybuf``)  0          0          0          4          4          4          4          4
+clock trunk and taps          0          0          0          35         35         35         35         35
+clock tap delays              0          0          0          138        138        138        138        138
+clock wire buffers            0          0          0          2          2          2          2          2
+hold buffers                  0          0          0          865        865        865        1,166      1,166
+setup repair buffers          0          0          3          28         28         28         28         28
+design-rule repair buffers    0          0          3,100      3,097      3,276      3,276      3,336      3,336
+port buffers                  0          0          1,265      1,265      1,265      1,265      1,265      1,265
+placed cells                  17,899     18,250     20,514     23,058     23,489     23,553     24,008     24,008
+fillers                       0          0          0          0          0          327,066    325,268    325,268
+SRAM macros                   8          8          8          8          8          8          8          8
+slices                        4          4          4          4          4          4          4          4
+============================  =========  =========  =========  =========  =========  =========  =========  =========
+
+The last repair's own count of hold buffers is wrong: it reports ``Inserted 38 hold buffers`` in the slice and
+``Inserted 18 hold buffers`` in the top, while the databases gain 68 and 301 ``hold*`` cells. The column
+``Buffers`` of its table restarts as it goes, so we count from the databases.
+
+Growth and its causes
+---------------------
+
+Logic, registers and clock gates keep their synthesis count to the end, since every later step only sizes
+them. The whole growth is in cells that the physical flow adds, and the estimate of 82,000 counted none of
+them:
+
+========================================  ======  ======  ======
+From synthesis to final                   Slice   Top     Strip
+========================================  ======  ======  ======
+ABC's buffers removed at the floorplan    -902    -2,029  -5,637
+tie cells                                 +553    +276    +2,488
+design-rule repair buffers                +3,518  +3,336  +17,408
+port buffers                              +462    +1,265  +3,113
+clock tree, dummy loads, trunk and taps   +2,437  +1,657  +11,405
+hold buffers                              +258    +1,166  +2,198
+setup repair buffers                      0       +28     +28
+antenna diodes                            +138    +410    +962
+all                                       +6,464  +6,109  +31,965
+========================================  ======  ======  ======
+
+The floorplan removes ABC's buffers and gives every tied pin a cell of its own, and ``ties.tcl`` then shares them
+eight to a cell. 562 cells for the 4,486 pins it shares is the least that the kit's fanout limit of eight allows,
+and the kit has no register without a reset::
+
+  [INFO RSZ-0042] Inserted 4202 tie sg13g2_tiehi instances.
+  [INFO RSZ-0026] Removed 902 buffers.
+  ties: sg13g2_tiehi 4202 cells for 4202 pins, now 526
+
+Design-rule repair at placement is the largest step. The Liberty's ``default_max_fanout`` of 8, which
+sign-off also checks, turns every wide net into a tree of ``buf_1``. In the slice 2,720 of the 3,518 are
+``fanout*`` buffers, 746 ``wire*`` and 52 ``load_slew*``::
+
+  [INFO RSZ-0034] Found 537 slew violations.
+  [INFO RSZ-0035] Found 357 fanout violations.
+  [INFO RSZ-0036] Found 123 capacitance violations.
+  [INFO RSZ-0038] Inserted 3400 buffers in 781 nets.
+
+Counted from each tree's root to its sinks, the slice's repair trees hold 3,518 buffers where the fanout limit
+alone needs 2,109. The largest are ``scan_en`` (881 buffers for 5,050 sinks, at least 721) and the reset (165 for
+937, at least 133). In the top they are ``scan_en`` (634, at least 510), ``core_reset_n`` (403, at least 327) and
+the register address bit ``cmd_addr[2]`` (244 for 1,391 sinks), which selects among the 64 counters.
+
+The clock tree is the second. Each of the slice's 62 gated nets gets a tree of its own, and many span the
+slice: one hold-buffer entry is 134 registers over about 300 um by 960 um, and the tree builder gives it
+49 ``buf_16`` (784 for the 16 entries). The slice's clock cells serve 5,054 sinks with 1,968 buffers where
+the fanout limit needs 672, and 498 of them drive two loads. In the top the 64 counters' gated nets, 32
+registers each, take 774 buffers. ``clkbuf`` cells are 86,547 um2, 16% of the slice's standard-cell area.
+
+Hold buffers go mostly to macro inputs. In the slice 123 feed only SRAM pins, 72 feed only scan inputs, every one
+of them on a scan path from one gated net to another, and 26 follow a port. In the top 526 sit between a frame
+port and a slice input, 454 feed only SRAM pins and 89 feed only scan inputs (85 of them between gated nets). The
+slice's view asks about 0.5 ns of hold at its ``bm_data`` pins at the fast corner, against 0.0 ns of minimum
+input delay at the top's ports.
+
+Cells that serve no function
+----------------------------
+
+The script looks for buffers whose only load is another buffer, inverter pairs, buffers with a single load beside
+them, under-filled ties, registers read only by a scan input, buffers without loads, repair buffers whose driver
+could take their loads (at most eight, all within 100 um), and the slack at every repair and hold buffer (flow
+SDC, slow and fast corners; the slice's view parasitics of each corner, the top's single ``6_final.spef`` for
+both). It found no unloaded buffer, no register read only through scan, and no pair of ties within 20 um that
+could share a cell. The rest:
+
+===============================================================  ========  ======  =====  ========
+Candidate                                                        slice-27  top-11  strip  slice-29
+===============================================================  ========  ======  =====  ========
+clock dummy loads (``clkload*``)                                 469       81      1,957  424
+hold buffers with hold slack above their own delay plus 0.05 ns  105       297     717    48
+port buffers directly after a hold buffer                        26        480     584    27
+port buffers whose only load is one repair buffer                36        16      160    35
+design-rule buffers whose driver could take their loads          47        45      233    46
+inverter pairs across module boundaries (cells)                  22        0       88     22
+setup repair buffers with over 1 ns of setup slack               0         8       8      0
+===============================================================  ========  ======  =====  ========
+
+The rows overlap, so together they come to at most about 3,700 cells of the strip. Examples: ``clkload131``
+(``inv_1`` on a leaf of ``u_hold/g_entry[9].entry_clock``); ``hold8357`` with 0.438 ns of hold slack and 0.256 ns
+of delay; ``hold7265`` beside ``input2968`` on the top's ``bm3_data[62]``; ``input4714`` driving only
+``fanout8262``; ``fanout5051``, whose driver would have 7 loads over 65 um; ``u_regs/_2493_`` driving only
+``u_decision/_3547_``; ``u_counters/rebuffer6953`` at 4.035 ns of setup slack.
+
+The dummy loads are the one clean case. They only add capacitance to leaf buffers that the tree builder
+balances. Building the tree of slice-27's placed database again outside the flow (placement parasitics,
+slow corner, hold repaired to 0.05 ns afterwards) shows that ``-dont_use_dummy_load`` leaves the tree as it
+was:
+
+==========================================  ======  =======  ========  ===============  =====  ===========
+Tree builder settings                       clkbuf  clkload  delaybuf  register clock   hold   clock
+                                                                       arrival          cells  fanout
+==========================================  ======  =======  ========  ===============  =====  ===========
+slice-27's (8 sinks, 50 um diameter)        1,908   469      60        2.213-2.522 ns   125    at most 8
+the same, no dummy loads                    1,908   0        61        2.206-2.521 ns   127    at most 8
+100 um diameter, no dummy loads             1,841   0        57        2.127-2.453 ns   141    at most 8
+100 um, balanced levels (slice-29's)        1,841   425      58        2.131-2.453 ns   125    at most 8
+automatic clustering, no dummy loads        1,797   0        50        1.933-2.249 ns   132    17 (29 over)
+==========================================  ======  =======  ========  ===============  =====  ===========
+
+So ``-dont_use_dummy_load`` in the slice's ``CTS_ARGS`` and in the top's (``clock_trunk.tcl``) removes 1,957
+cells from the strip, about 1.7% of it. The clustering settings move the tree by at most 111 buffers, and
+automatic clustering breaks the fanout limit. The tree's size follows from the number and spread of the gated
+nets, which is a matter of the RTL and its placement, not of the tree builder's settings.
+
+The other rows need more than a setting. A hold buffer with slack to spare can go only on its own, since its
+neighbours on a chain share that slack, and the repair kept 0.05 ns in hand. Folding a port buffer into the
+hold buffer in front of it would need sign-off's port check to accept a delay cell as the port's buffer,
+which we have not tried. The 526 hold buffers on the top's frame inputs would go with a minimum input delay
+at the ``bm`` ports, which the specification does not state and the integration notes would have to give.
+The hold buffers that feed only scan inputs (377 in the strip) would need chains ordered by gated net as
+well as by placement.
+
+Not checked
+-----------
+
+None of these cells has been removed, and no routed run has been made with ``-dont_use_dummy_load``. The tree
+trials ran from a script outside the repository on the placed database, and were not legalised, repaired for
+setup or routed, and their clock slew was not measured. The slack figures are the flow's and not sign-off's: they
+read the flow's SDC, with ``scan_en`` and ``scan_mode`` free, and the top's fast corner reads the same parasitics
+as its slow one. The design-rule buffers counted as removable were judged by fanout and distance only, without
+slew or capacitance.
