@@ -2,8 +2,9 @@
 
 # Slice 0 is the westmost. The last slice ends at the east core edge, and all four stand SLICE_LIFT above
 # the south core edge, which leaves rows under them for the mac ports' buffers; the spine takes the band
-# above them. Origins are on the 0.48 um site grid, which place_macro would otherwise snap to, moving a slice
-# off the strap phase.
+# above them. Origins are on the 0.48 um site grid, which place_macro would otherwise snap to. The pitch of
+# sixteen strap pitches (1187.84 um) is not a whole number of sites, so slices 1 and 2 stand 0.16 um and
+# 0.32 um east of the strap phase, where the top's straps overlap their own.
 proc ::slice_width {} {
   return [expr {[[[ord::get_db] findMaster $::env(SLICE)] getWidth] / 1000.0}]
 }

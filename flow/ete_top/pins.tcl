@@ -35,7 +35,11 @@ set band_bottom [expr {[$core yMin] / 1000.0 + 2 * $height + $::env(BANK_CHANNEL
 set band_top [expr {[$core yMax] / 1000.0 - 2 * $height - $::env(BANK_CHANNEL)}]
 set names {}
 foreach group {{scan_en scan_mode scan_in[*] scan_out[*]} {core_rst_n core_clk apb_clk apb_rst_n} {apb_*}} {
-  lappend names {*}[lsort -dictionary [lmap port [get_ports $group] {get_full_name $port}]]
+  foreach name [lsort -dictionary [lmap port [get_ports $group] {get_full_name $port}]] {
+    if {$name ni $names} {
+      lappend names $name
+    }
+  }
 }
 set step [expr {($band_top - $band_bottom) / [llength $names]}]
 set index 0

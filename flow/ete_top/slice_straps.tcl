@@ -18,6 +18,11 @@ foreach name [instances_of $block $::env(SLICE)] {
         if {[[$box getTechLayer] getName] eq "TopMetal1" && [$box getDY] > [$box getDX]} {
           odb::dbSBox_create $swire $layer [expr {$origin_x + [$box xMin]}] $origin_y \
             [expr {$origin_x + [$box xMax]}] $core_top STRIPE
+          # Supply pins of the top's abstract, so that the chip's grid can reach the slices from above
+          set bpin [odb::dbBPin_create [lindex [$net getBTerms] 0]]
+          odb::dbBox_create $bpin $layer [expr {$origin_x + [$box xMin]}] $origin_y \
+            [expr {$origin_x + [$box xMax]}] $core_top
+          $bpin setPlacementStatus FIRM
         }
       }
     }
