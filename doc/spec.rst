@@ -286,6 +286,6 @@ strap pitch wider and 80 um taller, 1148.48 um by 1320 um, at a pitch of 16 x 74
 53.5% used, and each slice's own core is 57.7% used (0.846 mm2 of 1.467 mm2).
 
 Note that 1187.84 um is not a whole number of 0.48 um sites, while the slices' pins must stay on the top's
-track grid. Only a multiple of three strap pitches (222.72 um) keeps both, and neither 15 nor 18 pitches gives a
-die inside the outline's area and aspect ratio. The slices therefore stand on the site grid, and slices 1 and 2
+track grid. Only a multiple of three strap pitches (222.72 um) keeps both, and with the west block and the
+channels as planned, neither 15 nor 18 pitches gives a die inside the outline's area and aspect ratio. The slices therefore stand on the site grid, and slices 1 and 2
 sit 0.16 um and 0.32 um east of the strap phase. Their straps still overlap the top's, which are 2.2 um wide.
