@@ -41,6 +41,8 @@ Record                                 Decision
                                        margins at the SRAM pins, long clock wires buffered
 ``top-08-spine-margins.rst``           repair margins at the top's placement, buffering at
                                        its global route, and the last repair
+``slice-10-freeze-outline.rst``       the slice at the outline of RTL freeze, 58% used,
+                                       meets slack, clocks and electrical in sign-off
 ``cells-01-growth.rst``               where the cells between synthesis and the routed strip
                                        come from, by class and stage; candidates for removal
 =====================================  =====================================================

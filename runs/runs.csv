@@ -45,3 +45,5 @@ slice-28,ete_slice,rtl ee63745,4_cts,0.470,,,,,,,slice-09-repair-along-guides.rs
 top-13,ete_top,rtl 21349dd,6_final (eco),-0.137,-0.2,0.042,0,0,489160,,top-08-spine-margins.rst
 top-14,ete_top,rtl 21349dd,5_4_eco (flow; stopped),-1.995,-246.9,-0.483,,,,,top-08-spine-margins.rst
 slice-29,ete_slice,rtl ee63745,6_final (eco),-0.023,-0.0,0.036,0,0,547990,,slice-09-repair-along-guides.rst
+slice-30,ete_slice,rtl ee63745,5_1_grt,0.155,0.0,0.018,0,,,,slice-10-freeze-outline.rst
+slice-30,ete_slice,rtl ee63745,6_final (eco),0.130,0.0,0.036,0,0,547551,22400,slice-10-freeze-outline.rst
