@@ -28,5 +28,38 @@ report_clock_latency -include_internal_latency > $::env(VIEW_DIR)/$::env(DESIGN_
 
 write_timing_model $::env(VIEW_DIR)/$::env(DESIGN_NAME)_$corner.lib
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/$::env(DESIGN_NAME).lef
+  set lef $::env(VIEW_DIR)/$::env(DESIGN_NAME).lef
+  write_abstract_lef -bloat_occupied_layers $lef
+
+  # Obstructions stop at the block's edge. A routed pin's wire end may reach 0.04 um past it, and the
+  # obstruction drawn around it then covered every pin on that edge, so the top found no access to them
+  # (DRT-0073, slice-30).
+  set die [[ord::get_db_block] getDieArea]
+  set width [expr {[$die dx] / 1000.0}]
+  set height [expr {[$die dy] / 1000.0}]
+  set channel [open $lef]
+  set lines [split [read $channel] \n]
+  close $channel
+  set clipped 0
+  set obstruction 0
+  set result {}
+  foreach line $lines {
+    if {[string trim $line] eq "OBS"} {
+      set obstruction 1
+    } elseif {$obstruction && [string trim $line] eq "END"} {
+      set obstruction 0
+    }
+    if {$obstruction && [regexp {^(\s*RECT\s+)(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> lead x1 y1 x2 y2]} {
+      set box [list [expr {max($x1, 0.0)}] [expr {max($y1, 0.0)}] [expr {min($x2, $width)}] [expr {min($y2, $height)}]]
+      if {$box ne [list $x1 $y1 $x2 $y2]} {
+        incr clipped
+      }
+      set line "$lead[join [lmap value $box {format %.3f $value}] { }] ;"
+    }
+    lappend result $line
+  }
+  set channel [open $lef w]
+  puts -nonewline $channel [join $result \n]
+  close $channel
+  puts "abstract: $clipped obstruction rectangles clipped to the block's edge"
 }
