@@ -75,7 +75,8 @@
       "+test=random +seed=2",
       "+test=reset_core +seed=3",
       "+test=reset_apb +seed=4",
-      "+test=reset_both +seed=5"
+      "+test=reset_both +seed=5",
+      "+test=resets +seed=6"
     ]
   },
   "spec": "doc/spec.rst",

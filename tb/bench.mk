@@ -24,7 +24,8 @@ BENCH_RUNS := test=workload \
               test=random,seed=2 \
               test=reset_core,seed=3 \
               test=reset_apb,seed=4 \
-              test=reset_both,seed=5
+              test=reset_both,seed=5 \
+              test=resets,seed=6
 
 # The cell models take their data through the delayed_ nets of their timing checks, which Verilator leaves
 # undriven, so a copy outside the repository ties each delayed_ net to its pin

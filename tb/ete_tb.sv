@@ -125,8 +125,6 @@ module ete_tb;
   bit     core_released;
   longint core_release_cycle;
   real    core_fall_time;
-  int     apb_reset_events;
-  longint apb_release_cycle;
   bit     status_ready_seen;
   bit     ready_seen_since_release [SLICES];
 
@@ -182,9 +180,11 @@ module ete_tb;
   longint      tbl_busy_until;
   longint      last_core_access_end;
   logic [7:0]  ready_history;
+  logic [7:0]  not_ready_history;
   int          access_low  [3];
   int          refusals;
   int          busy_refusals;
+  int          refusals_timed;
   int          access_high [3];
 
   typedef struct packed {
@@ -211,7 +211,7 @@ module ete_tb;
     bit          status_ready_before;
     bit          resets_met;
     bit          reset_early;
-    bit          after_apb_reset;
+    bit          not_ready_before;
   } apb_result_t;
 
   //--------------------------------------------------------------------------------------------------------------
@@ -231,11 +231,18 @@ module ete_tb;
     $display("[%0.1f ns] %s", $realtime, message);
   endfunction
 
+  function automatic string cycle_range(int kind);
+    if (access_high[kind] == 0) return "none";
+    return $sformatf("%0d to %0d", access_low[kind], access_high[kind]);
+  endfunction
+
   task automatic finish_run();
     $display("frames: %0d sent, %0d out, %0d discarded, %0d edited; %0d latency checks, largest %0d cycles",
              frames_sent, frames_out, frames_discarded, frames_edited, bound_checked, max_latency);
     $display("APB: %0d accesses, %0d refused with the core not ready or in reset, %0d table writes refused while busy",
              apb_served, refusals, busy_refusals);
+    $display("APB cycles: APB domain %0s, top %0s, slice %0s; %0d refusals of 2 cycles", cycle_range(0),
+             cycle_range(1), cycle_range(2), refusals_timed);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");
     $finish;
@@ -314,11 +321,9 @@ module ete_tb;
     for (int s = 0; s < SLICES; s++) ready_seen_since_release[s] = 1'b0;
   end
 
-  always @(negedge apb_rst_n) apb_reset_events++;
-  always @(posedge apb_rst_n) apb_release_cycle = apb_cycle;
-
   always @(posedge apb_clk) begin
     ready_history <= {ready_history[6:0], core_ready_sure()};
+    not_ready_history <= {not_ready_history[6:0], core_not_ready_sure()};
     if (checking && !apb_rst_n && apb_pready !== 1'b0) fail("apb_pready is high while apb_rst_n is low");
   end
 
@@ -664,7 +669,7 @@ module ete_tb;
     result.not_ready_at_start = core_not_ready_sure();
     result.ready_throughout = &{ready_history[4:0], core_ready_sure()};
     result.status_ready_before = status_ready_seen;
-    result.after_apb_reset = apb_reset_events > 0 && apb_cycle - apb_release_cycle < 3;
+    result.not_ready_before = not_ready_history[0] && core_not_ready_sure();
 
     @(posedge apb_clk);
     access_time = $realtime;
@@ -714,7 +719,7 @@ module ete_tb;
   // Checks one completed access and follows it in the model
   function automatic void apb_check(bit write, logic [15:0] address, logic [31:0] wdata, apb_result_t result);
     int  kind = access_class(address);
-    bit  core_target = kind != 0;
+    bit  core_target = kind == 1 || kind == 2;
     bit  busy_possible = result.start_core <= tbl_busy_until;
     bit  table_register = address >= ADDR_TBL_ADDR && address <= ADDR_TBL_CMD + 3;
     bit  must_error;
@@ -736,29 +741,32 @@ module ete_tb;
       else refusals++;
     end
 
-    // Access time, at the stated APB clock
-    if (apb_half_ns != 10.0) kind = kind + 4;
-    if (core_target && !result.slverr && !result.resets_met && kind < 3) begin
-      int low = (kind == 1) ? 4 : 6;
-      int high = (kind == 1) ? 7 : 10;
-      if (result.start_apb + 2 - last_core_access_end <= 4) high += 4;
-      if (result.after_apb_reset) high += 2;
-      if (result.cycles < access_low[kind]) access_low[kind] = result.cycles;
-      if (result.cycles > access_high[kind]) access_high[kind] = result.cycles;
-      if (result.cycles < low || result.cycles > high) begin
-        fail($sformatf("%s took %0d APB cycles, outside %0d to %0d", what, result.cycles, low, high));
+    // Access time against the interface table, at the stated APB clock. A refusal follows the synchronized
+    // core-ready status, which lags the core by two APB edges, so it is timed only when the core was surely not
+    // ready from the edge before the access started; one that meets the status changing is not timed.
+    if (apb_half_ns == 10.0 && !(core_target && result.resets_met)) begin
+      int low = 2;
+      int high = 2;
+      int idle = int'(result.start_apb - last_core_access_end);
+      bit timed = 1'b1;
+      bit refused = result.slverr && !result.ready_throughout;
+      if (core_target && !refused) begin
+        low = (kind == 1) ? 5 : 7;
+        high = (kind == 1) ? 7 : 8;
+        if (idle < 3) high += 3 - idle;
+      end
+      if (refused) timed = result.not_ready_before;
+      if (refused && timed) refusals_timed++;
+      if (timed && !refused) begin
+        if (result.cycles < access_low[kind % 3]) access_low[kind % 3] = result.cycles;
+        if (result.cycles > access_high[kind % 3]) access_high[kind % 3] = result.cycles;
+      end
+      if (timed && (result.cycles < low || result.cycles > high)) begin
+        fail($sformatf("%s took %0d APB cycles, outside %0d to %0d (%0d idle cycles after the last core access%0s)",
+                       what, result.cycles, low, high, idle, refused ? ", refused" : ""));
       end
     end
-    if (kind == 0) begin
-      int high = (result.after_apb_reset) ? 4 : 2;
-      if (result.cycles < access_low[0]) access_low[0] = result.cycles;
-      if (result.cycles > access_high[0]) access_high[0] = result.cycles;
-      if (result.cycles < 2 || result.cycles > high) begin
-        fail($sformatf("%s took %0d APB cycles, expected 2", what, result.cycles));
-      end
-      if (result.slverr) fail($sformatf("%s: apb_pslverr from an APB-domain register", what));
-    end
-    if (core_target) last_core_access_end = result.end_apb;
+    if (!core_target && result.slverr) fail($sformatf("%s: apb_pslverr from an APB-domain address", what));
 
     // Effect
     effect = !result.slverr && !result.resets_met;
@@ -838,6 +846,7 @@ module ete_tb;
     request = apb_requests.pop_front();
     apb_access(request.write, request.address, request.wdata, result);
     if (request.check) apb_check(request.write, request.address, request.wdata, result);
+    if (!result.abandoned && access_class(request.address) inside {1, 2}) last_core_access_end = result.end_apb;
     apb_last_result = result;
     apb_served++;
   end
@@ -1095,12 +1104,11 @@ module ete_tb;
     apb_served = 0;
     refusals = 0;
     busy_refusals = 0;
+    refusals_timed = 0;
     core_reset_events = 0;
     core_released = 1'b0;
     core_release_cycle = 0;
     core_fall_time = 0.0;
-    apb_reset_events = 0;
-    apb_release_cycle = 0;
     status_ready_seen = 1'b0;
     abandon_on_reset = 1'b0;
     tails_at_reset = 0;
@@ -1121,6 +1129,7 @@ module ete_tb;
     tbl_busy_until = 0;
     last_core_access_end = -100;
     ready_history = '0;
+    not_ready_history = '0;
     for (int k = 0; k < 3; k++) begin
       access_low[k] = 1000;
       access_high[k] = 0;
@@ -1168,17 +1177,25 @@ module ete_tb;
 
     note($sformatf("test %s, seed %0d, core_clk %0.3f ns", test_name, seed, core_period_ns));
     case (test_name)
-      "workload":   test_workload();
-      "latency":    test_latency();
-      "tables":     test_tables();
-      "corner":     test_corner();
-      "stalls":     test_stalls();
-      "apb":        test_apb();
-      "random":     test_random();
-      "reset_core": test_reset_core();
-      "reset_apb":  test_reset_apb();
-      "reset_both": test_reset_both();
-      default:      fail($sformatf("unknown test %s", test_name));
+      "workload":       test_workload();
+      "latency":        test_latency();
+      "tables":         test_tables();
+      "corner":         test_corner();
+      "stalls":         test_stalls();
+      "apb":            test_apb();
+      "random":         test_random();
+      "reset_core":     test_reset_core();
+      "reset_apb":      test_reset_apb();
+      "reset_both":     test_reset_both();
+      "reset_alone":    test_reset_alone();
+      "reset_minimum":  test_reset_minimum();
+      "reset_transfer": test_reset_transfer();
+      "resets":         begin
+        test_reset_alone();
+        test_reset_minimum();
+        test_reset_transfer();
+      end
+      default:          fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
   end

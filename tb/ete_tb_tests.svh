@@ -333,20 +333,51 @@
     note($sformatf("%0d table accesses during the traffic", round));
   endtask
 
-  task automatic test_tables();
-    stamp reference_out [SLICES][$];
-    stamp reference_in  [SLICES][$];
+  // Streams of a reference run, kept for comparing a later run of the same traffic
+  stamp reference_out [SLICES][$];
+  stamp reference_in  [SLICES][$];
 
+  function automatic void keep_reference();
+    for (int s = 0; s < SLICES; s++) begin
+      reference_out[s] = out_stamps[s];
+      reference_in[s] = in_stamps[s];
+    end
+  endfunction
+
+  // Beats in and out against the reference run, cycle for cycle
+  function automatic void compare_reference(string change);
+    for (int s = 0; s < SLICES; s++) begin
+      if (out_stamps[s].size() != reference_out[s].size() || in_stamps[s].size() != reference_in[s].size()) begin
+        fail($sformatf("slice %0d: %0d/%0d beats in and out with %s, %0d/%0d without", s, in_stamps[s].size(),
+                       out_stamps[s].size(), change, reference_in[s].size(), reference_out[s].size()));
+        continue;
+      end
+      foreach (reference_in[s][n]) begin
+        if (in_stamps[s][n].cycle != reference_in[s][n].cycle || in_stamps[s][n].digest != reference_in[s][n].digest) begin
+          fail($sformatf("slice %0d: bm beat %0d taken in cycle %0d with %s, %0d without", s, n,
+                         in_stamps[s][n].cycle, change, reference_in[s][n].cycle));
+          break;
+        end
+      end
+      foreach (reference_out[s][n]) begin
+        if (out_stamps[s][n].cycle != reference_out[s][n].cycle || out_stamps[s][n].digest != reference_out[s][n].digest) begin
+          fail($sformatf("slice %0d: mac beat %0d in cycle %0d with %s, %0d without", s, n,
+                         out_stamps[s][n].cycle, change, reference_out[s][n].cycle));
+          break;
+        end
+      end
+      note($sformatf("slice %0d: %0d beats out, identical with and without %s", s, out_stamps[s].size(), change));
+    end
+  endfunction
+
+  task automatic test_tables();
     // Without table accesses
     power_on();
     tables_config();
     tables_traffic();
     drain();
     recording = 1'b0;
-    for (int s = 0; s < SLICES; s++) begin
-      reference_out[s] = out_stamps[s];
-      reference_in[s] = in_stamps[s];
-    end
+    keep_reference();
 
     // Same traffic with table accesses
     pulse_core_reset(4);
@@ -356,29 +387,7 @@
     tables_accesses();
     drain();
     recording = 1'b0;
-
-    for (int s = 0; s < SLICES; s++) begin
-      if (out_stamps[s].size() != reference_out[s].size() || in_stamps[s].size() != reference_in[s].size()) begin
-        fail($sformatf("slice %0d: %0d/%0d beats in and out with table accesses, %0d/%0d without", s,
-                       in_stamps[s].size(), out_stamps[s].size(), reference_in[s].size(), reference_out[s].size()));
-        continue;
-      end
-      foreach (reference_in[s][n]) begin
-        if (in_stamps[s][n].cycle != reference_in[s][n].cycle || in_stamps[s][n].digest != reference_in[s][n].digest) begin
-          fail($sformatf("slice %0d: bm beat %0d taken in cycle %0d with table accesses, %0d without", s, n,
-                         in_stamps[s][n].cycle, reference_in[s][n].cycle));
-          break;
-        end
-      end
-      foreach (reference_out[s][n]) begin
-        if (out_stamps[s][n].cycle != reference_out[s][n].cycle || out_stamps[s][n].digest != reference_out[s][n].digest) begin
-          fail($sformatf("slice %0d: mac beat %0d in cycle %0d with table accesses, %0d without", s, n,
-                         out_stamps[s][n].cycle, reference_out[s][n].cycle));
-          break;
-        end
-      end
-      note($sformatf("slice %0d: %0d beats out, identical with and without table accesses", s, out_stamps[s].size()));
-    end
+    compare_reference("table accesses");
     check_counters(0, 3);
   endtask
 
@@ -1001,7 +1010,6 @@
         model.table_write(1'b1, 12'd3000, entry);
         {tbl_hi, tbl_lo} = entry;
       end
-      last_core_access_end = apb_cycle;
     end
     note($sformatf("APB reset across a write: %0d writes taken, %0d not taken", taken, kept));
     if (taken == 0 || kept == 0) fail("the APB reset sweep did not reach both outcomes");
@@ -1118,4 +1126,275 @@
         both_resets(order);
       end
     end
+  endtask
+
+  //--------------------------------------------------------------------------------------------------------------
+  // Resets from a random start state, and both resets across a register transfer
+
+  localparam int  RESET_MIN_CYCLES = 4;
+  localparam int  ALONE_START      = 6500;
+  localparam int  ALONE_FRAMES     = 70;
+  localparam int  TRANSFER_POINTS  = 36;
+  localparam real TRANSFER_STEP_NS = 8.1;
+
+  logic [11:0] start_entries[$];
+
+  // Translation entries that the model holds
+  function automatic void list_entries();
+    start_entries.delete();
+    for (int s = 0; s < SLICES; s++) begin
+      for (int way = 0; way < 2; way++) begin
+        for (int index = 0; index < 512; index++) begin
+          if (model.xlate[s][way][index] != '0) start_entries.push_back({2'(s), 1'(way), 9'(index)});
+        end
+      end
+    end
+  endfunction
+
+  // Random tables and registers, then random frames and back-pressure for a random time
+  task automatic random_start();
+    random_config();
+    list_entries();
+    for (int s = 0; s < SLICES; s++) ready_percent[s] = rng.chance(40) ? 100 : rng.range(60, 99);
+    start_feed(PROFILE_RANDOM);
+    wait_core(rng.range(100, 600));
+  endtask
+
+  // Some entries and VLANs of the random configuration, read back against the model
+  task automatic check_start_tables();
+    logic [63:0] entry;
+    for (int n = 0; n < 4 && start_entries.size() > 0; n++) begin
+      table_read(1'b0, start_entries[rng.range(0, start_entries.size() - 1)], entry);
+    end
+    for (int n = 0; n < 3; n++) table_read(1'b1, random_vids[rng.range(0, random_vids.size() - 1)], entry);
+  endtask
+
+  task automatic check_registers(int s);
+    for (int r = 0; r < 'h20; r++) apb_read(slice_address(s, r), value_sink);
+    apb_read(ADDR_TBL_ADDR, value_sink);
+    apb_read(ADDR_TBL_LO, value_sink);
+    apb_read(ADDR_TBL_HI, value_sink);
+    apb_read(ADDR_TBL_CMD, value_sink);
+  endtask
+
+  // A random point of a core_clk cycle, away from its edges
+  task automatic random_core_phase();
+    @(posedge core_clk);
+    #(core_period_ns * (0.05 + 0.009 * real'(rng.range(0, 100))));
+  endtask
+
+  // The chosen resets asserted now, each released after its minimum length
+  task automatic minimum_resets(bit core, bit apb);
+    if (core) core_rst_n = 1'b0;
+    if (apb) apb_rst_n = 1'b0;
+    fork
+      if (core) #(real'(RESET_MIN_CYCLES) * core_period_ns) core_rst_n = 1'b1;
+      if (apb) #(real'(RESET_MIN_CYCLES) * 2.0 * apb_half_ns) apb_rst_n = 1'b1;
+    join
+  endtask
+
+  // From the first cycle after the core reset has ended (and the APB reset, when both were asserted): an access
+  // in that cycle, the core ready again in time, reset values, cleared tables and counters
+  task automatic after_core_reset(int round);
+    case (round % 3)
+      0: apb_expect_error(1'b1, ADDR_TBL_LO, rng.next32());
+      1: apb_expect_error(1'b0, slice_address(round % 4, 'h08 + round % 8), 32'd0);
+      default: apb_read(ADDR_STATUS, value_sink);
+    endcase
+    apb_read(ADDR_ID, value_sink);
+    wait_ready();
+    check_registers(round % 4);
+    check_start_tables();
+    stop_feed();
+    drain();
+    check_counters();
+  endtask
+
+  // From the first cycle after an APB reset alone: an access in that cycle, then the configuration, tables and
+  // counters that the core kept
+  task automatic after_apb_reset(int round);
+    case (round % 3)
+      0: apb_read(slice_address(round % 4, 'h08 + round % 8), value_sink);
+      1: apb_read(16'h1000 + 16'(8 * rng.range(0, 31)), value_sink);
+      default: apb_read(ADDR_ID, value_sink);
+    endcase
+    check_registers(round % 4);
+    check_start_tables();
+    stop_feed();
+    drain();
+    check_counters();
+  endtask
+
+  // APB resets alone in random traffic from a random configuration. The core does not see them, so the beats
+  // in and out must match, cycle for cycle, a run of the same traffic without them. An access starts shortly
+  // before each reset, and another in the first cycle after it.
+  task automatic apb_resets_against_reference();
+    int config_seed = int'(rng.next32());
+    for (int pass = 0; pass < 2; pass++) begin
+      int  points[3];
+      int  lengths[3];
+      int  leads[3];
+      real phases[3];
+      int  stall_points[4];
+      int  stall_lengths[4];
+
+      pulse_core_reset(RESET_MIN_CYCLES);
+      wait_ready();
+      rng = new(config_seed);
+      random_config();
+      if (core_cycle - core_release_cycle > ALONE_START - 4) begin
+        fail($sformatf("configuration ended %0d cycles after the reset, later than the start at %0d",
+                       core_cycle - core_release_cycle, ALONE_START));
+      end
+      while (core_cycle - core_release_cycle < ALONE_START) @(posedge core_clk);
+
+      feed_profile = PROFILE_RANDOM;
+      for (int s = 0; s < SLICES; s++) begin
+        ready_percent[s] = 100;
+        out_stamps[s].delete();
+        in_stamps[s].delete();
+        for (int n = 0; n < ALONE_FRAMES; n++) queue_traffic(s);
+      end
+      for (int k = 0; k < 3; k++) begin
+        points[k] = 40 + 160 * k + rng.range(0, 80);
+        lengths[k] = rng.range(RESET_MIN_CYCLES, 10);
+        leads[k] = rng.range(0, 10);
+        phases[k] = 1.0 + 0.18 * real'(rng.range(0, 100));
+      end
+      for (int k = 0; k < 4; k++) begin
+        stall_points[k] = 30 + 130 * k + rng.range(0, 60);
+        stall_lengths[k] = rng.range(1, 40);
+      end
+      record_base = core_cycle;
+      recording = 1'b1;
+
+      fork
+        for (int k = 0; k < 4; k++) begin
+          while (core_cycle - record_base < stall_points[k]) @(posedge core_clk);
+          stall_until[k] = core_cycle + 1 + stall_lengths[k];
+        end
+        for (int k = 0; k < 3; k++) begin
+          while (core_cycle - record_base < points[k]) @(posedge core_clk);
+          fork
+            apb_read(slice_address(k, 'h10 + k), value_sink);
+          join_none
+          wait_apb(leads[k]);
+          #(phases[k]);
+          if (pass == 1) apb_rst_n = 1'b0;
+          #(real'(lengths[k]) * 2.0 * apb_half_ns);
+          apb_rst_n = 1'b1;
+          case (k)
+            0: apb_read(ADDR_TBL_LO, value_sink);
+            1: apb_read(16'h1004 + 16'(8 * rng.range(0, 31)), value_sink);
+            default: apb_read(ADDR_ID, value_sink);
+          endcase
+        end
+      join
+      drain();
+      recording = 1'b0;
+      if (pass == 0) keep_reference();
+      else compare_reference("APB resets");
+    end
+
+    for (int s = 0; s < SLICES; s++) check_registers(s);
+    list_entries();
+    check_start_tables();
+    check_counters();
+  endtask
+
+  // Each reset alone, at random lengths, from random start states
+  task automatic test_reset_alone();
+    power_on();
+    for (int round = 0; round < 3; round++) begin
+      random_start();
+      abandon_on_reset = rng.chance(50);
+      random_core_phase();
+      core_rst_n = 1'b0;
+      #(core_period_ns * (real'(rng.range(RESET_MIN_CYCLES, 40)) + 0.01 * real'(rng.range(0, 99))));
+      core_rst_n = 1'b1;
+      abandon_on_reset = 1'b0;
+      after_core_reset(round);
+    end
+    apb_resets_against_reference();
+  endtask
+
+  // Both resets at their minimum length, alone and together, from random start states
+  task automatic test_reset_minimum();
+    bit cleared = 1'b1;
+    power_on();
+    for (int round = 0; round < 6; round++) begin
+      int order = round % 3;
+      if (cleared) begin
+        random_start();
+      end else begin
+        for (int s = 0; s < SLICES; s++) ready_percent[s] = rng.chance(40) ? 100 : rng.range(60, 99);
+        start_feed(PROFILE_RANDOM);
+        wait_core(rng.range(100, 600));
+      end
+      abandon_on_reset = rng.chance(50);
+      random_core_phase();
+      minimum_resets(order != 1, order != 0);
+      abandon_on_reset = 1'b0;
+      if (order == 1) after_apb_reset(round);
+      else after_core_reset(round);
+      cleared = order != 1;
+    end
+  endtask
+
+  // Both resets at their minimum length, asserted together at every point of a register transfer between the
+  // clocks (setup, access and the return of the handshake to rest), in frame traffic. The next transfer, in the
+  // first cycle after the resets, is refused while the core clears; the interrupted register is then at its
+  // reset value and transfers work again. The slice registers used (PVID and remap of ports 4 to 7) belong to
+  // ports without traffic, so that the frames do not depend on when a write lands.
+  task automatic test_reset_transfer();
+    int abandoned = 0;
+    int completed = 0;
+
+    power_on();
+    vlan_write(12'd1, 32'hFFFF_FFFF, 32'd0);
+    for (int s = 0; s < SLICES; s++) ready_percent[s] = 90;
+    start_feed(PROFILE_MIXED);
+
+    for (int target = 0; target < 2; target++) begin
+      for (int k = 0; k < TRANSFER_POINTS; k++) begin
+        apb_result_t result;
+        int          s = k % 4;
+        bit          write = k % 2 == 0;
+        logic [15:0] address = (target == 0) ? slice_address(s, (k % 4 < 2) ? 'h0C + k % 4 : 'h18 + k % 8) :
+                               write ? ADDR_TBL_LO : ADDR_TBL_ADDR;
+        logic [31:0] value = 32'h0000_0F00 | 32'(k);
+
+        wait_apb(4);
+        fork
+          apb_call(write, address, value, 1'b1, result);
+          begin
+            // Never in the time step in which apb_psel rises: Verilator was once seen to leave the asynchronous
+            // reset of the kit's reset synchronizer cells until the next clock edge there
+            @(posedge apb_psel);
+            #(TRANSFER_STEP_NS * real'(k) + 0.1);
+            minimum_resets(1'b1, 1'b1);
+          end
+        join
+        if (result.abandoned) abandoned++;
+        else completed++;
+
+        apb_expect_error(!write, address, value);
+        wait_ready();
+        apb_read(address, value_sink);
+        apb_write(address, ~value);
+        apb_read(address, value_sink);
+
+        // The bench's model follows a table write only when its access ends, so frames wait for it
+        stop_feed();
+        drain();
+        vlan_write(12'd1, 32'hFFFF_FFFF, 32'd0);
+        start_feed(PROFILE_MIXED);
+      end
+    end
+    stop_feed();
+    drain();
+    check_counters();
+    note($sformatf("both resets across a transfer: %0d transfers abandoned, %0d completed before the resets",
+                   abandoned, completed));
+    if (abandoned == 0 || completed == 0) fail("the sweep did not reach both sides of apb_pready");
   endtask
