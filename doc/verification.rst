@@ -19,8 +19,10 @@ the following, and a run passes only if it ends with no error:
   cycles, no beat taken at ``bm`` in between, and ``apb_pready`` low while ``apb_rst_n`` is low.
 - The 14-cycle latency bound on every frame whose first two beats were taken in consecutive cycles and which saw
   ``mac_ready`` high from its first beat on.
-- Every APB access against the error rules of the interface specification and against access-time ranges that
-  contain those of its table (Access time), and every register read against the model. Counters read during traffic
+- Every APB access against the error rules of the interface specification and against exactly the access-time
+  ranges of its table (Access time): 5 to 7 ``apb_clk`` cycles for top registers and counters, 7 to 8 for slice
+  registers, up to 3 more right after a previous core access, and 2 for a refusal. Every register read is checked
+  against the model. Counters read during traffic
   must lie between the events surely counted and those possibly counted, and read after the traffic has drained they
   must equal the model's.
 - ``TBL_CMD.busy`` clear within 24 cycles of a table command.
@@ -63,6 +65,14 @@ Run                Stimulus and what it adds
                    in traffic (both at once, core first, APB first, and both in the middle of a slice register write).
                    After each round, an access in the first cycle and a check of the power-on state (registers,
                    tables, counters).
+``resets``         Three parts. Each reset alone, three times each, from random tables, registers, frames and
+                   back-pressure: after a core reset the ports stay idle until the clear ends and the power-on state
+                   is checked; after an APB reset alone every beat in and out must equal, cycle for cycle, a run of
+                   the same traffic without it. Then six rounds of resets of exactly four cycles of their own clock
+                   (core alone, APB alone, both), each from a random start. Then both resets at their minimum length
+                   at 72 points 8.1 ns apart over the 292 ns from the start of a transfer, to slice and top
+                   registers, each followed by a refused access while the core clears, a write and read-back, and
+                   traffic.
 ================== ==================================================================================================
 
 Demands and results
@@ -97,7 +107,7 @@ commit b442cba in a separate checkout. Sign-off was not run for it.
        configuration before the frames.
    * - Bench on the RTL and on the netlists
      - sign-off bench and gatesim
-     - All eleven runs pass on the RTL, and on the synthesized and final netlists from three random starts and
+     - All eleven runs pass on the RTL (the twelfth, ``resets``, came after those runs), and on the synthesized and final netlists from three random starts and
        from all ones (slice-27, top-11, slice-29).
      -
    * - Each reset alone in mid-traffic
@@ -122,14 +132,16 @@ commit b442cba in a separate checkout. Sign-off was not run for it.
      - ``reset_both``, gatesim
      - Pass. Both resets together from the uninitialised RTL (one Verilator seed), and every run from three random
        starts and all ones on both netlists.
-     - Partly. In ``reset_both`` the first APB reset spans only two or three ``apb_clk`` edges, below its minimum.
-       No run resets one domain alone from a random start, because the bench begins every run with both resets.
+     - ``resets`` covers each reset alone and both at their minimum from a random start. It passed in sign-off's
+       bench on the RTL at commit fa09ab4 (``signoff run --only design,bench``, both levels), and passed with seeds
+       7 to 12 in a separate build. Its netlist results come from the clean checkout of that commit.
    * - Resets in each cycle of a transfer between clocks
      - ``reset_core``, ``reset_apb``
      - Pass. Core reset: 12 accesses refused, 9 completed while meeting the reset, 15 done before it. APB reset: 32
        writes taken, 7 not taken, none in part.
-     - Partly. Both resets together meet one point of a transfer (47 ns into a write), at 20 and 9 cycles rather than
-       the minimum.
+     - ``resets`` sweeps both resets at their minimum length over every cycle of a transfer (72 points). The
+       extra one to three cycles after a previous access are never reached at their limit, since the bench cannot
+       start an access directly after ``apb_pready``.
    * - No port accepts a transfer while its logic is in reset
      - every run
      - Pass.
