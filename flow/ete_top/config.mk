@@ -133,6 +133,12 @@ export MAX_ROUTING_LAYER = TopMetal1
 export FASTROUTE_TCL = $(COMMON_DIR)/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_route.tcl
 export ANTENNA_DIODE = sg13g2_antennanp
+export GRT_METAL3_ADJUSTMENT = 0.3
+export SLICE_DIODE_REACH = 300
+# A frame input's port buffer stands a fraction of a micron off its slice pin, and the jog between them falls
+# in the gcell that the slice's edge blocks, so each slice keeps two gcells of overflow 1 that global routing
+# cannot remove (runs top-15 to top-17); the router takes those on, and what it leaves is reported
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 # The flow's own repair at global route is replaced by a setup-only one
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(COMMON_DIR)/grt_repair.tcl

@@ -5,6 +5,11 @@
 # joins the net on a higher metal, inside the slice). Each such net gets a protection diode: beside the slice's
 # input pin, and beside every top gate that a slice output drives. Legalisation then moves them to free sites.
 set block [ord::get_db_block]
+# The last repair sources this hook again for the layer settings; the diodes are in by then
+if {[$block findInst slice_diode_0] ne "NULL"} {
+  puts "slice_diodes: in place already"
+  return
+}
 set diode_master [[ord::get_db] findMaster $::env(ANTENNA_DIODE)]
 if {$diode_master eq "NULL"} {
   error "slice_diodes: no master $::env(ANTENNA_DIODE)"
@@ -32,6 +37,7 @@ proc ::slice_diode_place {block master pin net x y count} {
 set count 0
 set inputs 0
 set loads 0
+set skipped 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $::env(SLICE)} {
     continue
@@ -43,15 +49,28 @@ foreach inst [$block getInsts] {
     }
     set direction [[$iterm getMTerm] getIoType]
     if {$direction eq "INPUT"} {
-      # Beside the slice's pin, just outside the slice's edge nearest to it
+      # Nets that reach the pin within SLICE_DIODE_REACH (the frame inputs, straight down from their port
+      # buffers across the spine) keep their antenna ratio low, and their diodes crowded the gcells along the
+      # slices' edge (run top-15); the strict deck found no miss on them (run top-11)
+      set reach 0
       set box [$iterm getBBox]
-      set slice_box [$inst getBBox]
       set x [expr {([$box xMin] + [$box xMax]) / 2}]
       set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      foreach other [$net getITerms] {
+        lassign [$other getAvgXY] found other_x other_y
+        set reach [expr {max($reach, abs($other_x - $x) + abs($other_y - $y))}]
+      }
+      if {$reach < $::env(SLICE_DIODE_REACH) * 1000} {
+        incr skipped
+        continue
+      }
+
+      # Beside the slice's pin, two rows off the slice's edge, clear of the gcells that the edge cuts
+      set slice_box [$inst getBBox]
       if {$y >= [$slice_box yMax] - 1000} {
-        set y [$slice_box yMax]
+        set y [expr {[$slice_box yMax] + 2 * $diode_height}]
       } elseif {$y <= [$slice_box yMin] + 1000} {
-        set y [expr {[$slice_box yMin] - $diode_height}]
+        set y [expr {[$slice_box yMin] - 3 * $diode_height}]
       }
       slice_diode_place $block $diode_master $diode_pin $net $x $y $count
       incr count
@@ -74,7 +93,8 @@ foreach inst [$block getInsts] {
     }
   }
 }
-puts "slice_diodes: $count diodes, $inputs at slice inputs and $loads beside gates that a slice drives"
+puts "slice_diodes: $count diodes, $inputs at slice inputs and $loads beside gates that a slice drives;\
+  $skipped short input nets without one"
 if {$inputs == 0} {
   error "slice_diodes: no slice input found"
 }
