@@ -43,6 +43,9 @@ Record                                 Decision
                                        its global route, and the last repair
 ``slice-10-freeze-outline.rst``       the slice at the outline of RTL freeze, 58% used,
                                        meets slack, clocks and electrical in sign-off
+``top-09-freeze-outline.rst``         the top at the freeze outline: clock wires estimated as
+                                       routed, 800 um trunk stages, diodes across the slices'
+                                       edge, Metal3 capacity at global route
 ``cells-01-growth.rst``               where the cells between synthesis and the routed strip
                                        come from, by class and stage; candidates for removal
 =====================================  =====================================================

@@ -47,3 +47,8 @@ top-14,ete_top,rtl 21349dd,5_4_eco (flow; stopped),-1.995,-246.9,-0.483,,,,,top-
 slice-29,ete_slice,rtl ee63745,6_final (eco),-0.023,-0.0,0.036,0,0,547990,,slice-09-repair-along-guides.rst
 slice-30,ete_slice,rtl ee63745,5_1_grt,0.155,0.0,0.018,0,,,,slice-10-freeze-outline.rst
 slice-30,ete_slice,rtl ee63745,6_final (eco),0.130,0.0,0.036,0,0,547551,22400,slice-10-freeze-outline.rst
+top-15,ete_top,rtl 21349dd,4_cts,,,,,,,,top-09-freeze-outline.rst
+top-15,ete_top,rtl 21349dd,5_1_grt (failed),,,,134,,,,top-09-freeze-outline.rst
+top-16,ete_top,rtl 21349dd,5_1_grt (failed),,,,37,,,,top-09-freeze-outline.rst
+top-17,ete_top,rtl 21349dd,5_1_grt (failed),,,,21,,,,top-09-freeze-outline.rst
+top-18,ete_top,rtl 21349dd,5_1_grt,-0.300,-0.3,-0.300,0,,,,top-09-freeze-outline.rst
