@@ -3,18 +3,18 @@ ete_slice,bench_latency_cycles,14
 ete_slice,bench_slice_mpps,23.002
 ete_slice,bench_workload_from_ns,12458
 ete_slice,bench_workload_to_ns,31458.8
-ete_slice,cell_area_um2,547994
-ete_slice,core_area_um2,1.28298e+06
-ete_slice,die_area_um2,1.33206e+06
+ete_slice,cell_area_um2,547551
+ete_slice,core_area_um2,1.4625e+06
+ete_slice,die_area_um2,1.51599e+06
 ete_slice,excepted_endpoints,0
 ete_slice,exceptions,4
-ete_slice,hold_slack_ns,0.035633
+ete_slice,hold_slack_ns,0.035714
 ete_slice,period_ns,8.695
-ete_slice,power_mw,23.7757
-ete_slice,setup_slack_ns,-0.022761
+ete_slice,power_mw,23.9976
+ete_slice,setup_slack_ns,0.130354
 ete_slice,synth_cells,15988
 ete_slice,timed_endpoints,21737
-ete_slice,wire_length_um,2.13971e+06
+ete_slice,wire_length_um,2.08953e+06
 ete_top,bench_latency_cycles,14
 ete_top,bench_slice_mpps,23.002
 ete_top,bench_workload_from_ns,12458
