@@ -27,7 +27,7 @@ foreach {corner factor} {slow 1.12 fast 0.88} {
 # The top's trunk nets read 0.65 ohm/um and 0.17 fF/um once routed (run top-11), on Metal4 and Metal5, where the
 # platform estimates every clock wire at 2.49 ohm/um. Balanced on that estimate, the taps near the clock pin got
 # up to 0.8 ns too much delay (run top-13). CLOCK_WIRE_LAYER gives clock wires that layer's values instead.
-if {[env_var_exists_and_non_empty CLOCK_WIRE_LAYER]} {
+if {[info exists ::env(CLOCK_WIRE_LAYER)] && $::env(CLOCK_WIRE_LAYER) ne ""} {
   set clock_rc {}
   foreach line $rc_lines {
     set words [string trim $line]
