@@ -90,7 +90,7 @@ flops, the clock trees, hold buffers and repair buffers add the rest.
 | `flow/` | the Tcl flow library of each level (floorplan, macros, pins, grid, scan, clock, route) driven by the Makefile through OpenROAD-flow-scripts; `flow/sky130/` the reference synthesis and port checks |
 | `signoff/` | sign-off configurations, the locked limits and the open items |
 | `designs/` | design descriptions that sign-off reads |
-| `scripts/`, `tests/` | own checks (floorplan, strip, flat timing, four-state and scan shift simulations) and their failing cases |
+| `scripts/`, `tests/` | own checks (floorplan, strip, flat timing, strict antenna deck, four-state and scan shift simulations, hand-off views) and their failing cases |
 | `doc/` | specification, interface, design review, verification, integration notes, port to sky130 |
 | `runs/` | run table, run records and layout pictures |
 
@@ -107,6 +107,8 @@ which judges the work; only its SIGNOFF PASS counts as signed off.
     make slice-place        # the slice through placement (slice-final to GDS)
     make slice-views        # the slice's LEF and Liberty for the top
     make top-place          # the top through placement
-    make signoff            # every level to GDS, signoff at both levels, and the own checks
+    make signoff            # every level to GDS, signoff at both levels, the hand-off views and the own checks
+    make views              # hand-off views of both levels from the final databases (build/views)
+    make antenna-strict     # the kit's antenna deck, made stricter, on the top's GDS
 
 `build/` receives every result and is not committed.
