@@ -24,10 +24,11 @@ $(ANTENNA_DIR)/strict.drc: $(ANTENNA_KIT_DECKS)/antenna.drc scripts/antenna.mk
 	@mv $@.tmp $@
 
 # One run: GDS, top cell, output folder, time-out in seconds
+# The deck reads a relative report path from the GDS's folder, so both paths are absolute.
 # The deck's default is a thread for every core, so the count is always given.
 antenna_run = mkdir -p $(3); rm -f $(3)/antenna.lyrdb; start=$$(date +%s); \
-  timeout -k 60 $(4) klayout -b -r $(ANTENNA_DIR)/strict.drc -rd input=$(1) -rd topcell=$(2) \
-    -rd report=$(3)/antenna.lyrdb -rd threads=$(ANTENNA_THREADS) > $(3)/klayout.log 2>&1; status=$$?; \
+  timeout -k 60 $(4) klayout -b -r $(ANTENNA_DIR)/strict.drc -rd input=$(abspath $(1)) -rd topcell=$(2) \
+    -rd report=$(abspath $(3))/antenna.lyrdb -rd threads=$(ANTENNA_THREADS) > $(3)/klayout.log 2>&1; status=$$?; \
   [ $$status -eq 0 ] || tail -5 $(3)/klayout.log; \
   $(PYTHON) scripts/antenna_check.py $(3)/antenna.lyrdb --topcell $(2) --gds $(1) --status $$status \
     --seconds $$(( $$(date +%s) - start )) > $(3)/verdict.log 2>&1; checked=$$?; \
