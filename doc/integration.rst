@@ -6,9 +6,6 @@ already placed and routed inside it. The block sits between the buffer manager t
 south and takes its power from the chip's TopMetal2 grid. What is seen at the ports and registers is in the interface
 specification, and these notes give what the chip needs to place, power, clock, test and time the block.
 
-Several figures below come from the hand-off views of runs slice-27 and top-11, which were built on the earlier
-outline of 6200 um by 1400 um. Each figure names its run, and the final run's figures replace them.
-
 Outline and pins
 ----------------
 
@@ -26,10 +23,11 @@ Routing layers         Metal1 to TopMetal1, all obstructed in the abstract, so t
 ====================== ==========================================================================================
 
 By the layout rules of the top's floorplan, slice s stands at x = 1774.56 + 1187.84 s um and 22.68 um above the
-core's south edge (y = 34.02 um in the specification and in run top-11), so ``u_slice0`` is at x = 1774.56 um,
-``u_slice1`` at 2962.40 um, ``u_slice2`` at 4150.24 um and ``u_slice3`` at 5338.08 um. The origins that a run actually
-placed are in the pin table below, which reads them from that run's DEF. Slice s serves egress ports 8s to 8s+7 and
-owns ``bm{s}_*``, ``mac{s}_*`` and scan chains 4s to 4s+3.
+core's south edge (y = 34.02 um). The pitch is not a whole number of 0.48 um sites, and a slice that falls between
+sites is moved east onto the next one. In run top-19 ``u_slice0`` is therefore at x = 1774.56 um, ``u_slice1`` at
+2962.56 um, ``u_slice2`` at 4150.56 um and ``u_slice3`` at 5338.08 um, all at y = 34.02 um, and slices 1 and 2 stand
+0.16 um and 0.32 um east of the strap phase. The pin table below reads the origins from the run's DEF. Slice s serves
+egress ports 8s to 8s+7 and owns ``bm{s}_*``, ``mac{s}_*`` and scan chains 4s to 4s+3.
 
 Each frame pin of the top stands exactly above or below the matching pin of its slice, at the slice's origin plus the
 slice's own pin position, so the buffer manager's and the MACs' wires can arrive straight from the north and the south.
@@ -39,25 +37,25 @@ top bit in the east. The west edge carries the scan pins, ``core_clk`` and ``cor
 to north, on Metal3 (1.00 um deep, 0.30 um wide), in the band between the two pairs of membership banks. Note that
 ``apb_clk`` lies at the south end of the APB group and ``apb_rst_n`` at its north end.
 
-The table below is written by ``scripts/pin_table.py`` from the top's abstract, the top's DEF and the slice's abstract.
-It currently shows run top-11 on the earlier outline.
+The table below is written by ``scripts/pin_table.py`` from the top's abstract, the top's DEF and the slice's abstract
+of run top-19.
 
 .. include:: integration_pins.rst
 
 Power
 -----
 
-The block's supply pins are vertical TopMetal1 straps, 2.2 um wide. VDD and VSS each repeat every 74.24 um and
-alternate 37.12 um apart, with VSS centres at x = 40.00 + 74.24 k um and VDD centres at x = 77.12 + 74.24 k um. The
-phase is read from slice 0, and every slice origin must stay on it so that the top's straps lie exactly on the slices'
-own. Inside, Metal1 rails join the straps through via stacks, the membership banks get horizontal Metal5 straps
-(2.0 um wide, 20 um pitch) across their Metal4 supply pins, and the slices' turned translation macros are joined by the
-TopMetal1 straps directly.
+The block's supply pins are vertical TopMetal1 straps, 2.2 um wide. VDD and VSS each repeat every 74.24 um and alternate
+37.12 um apart, with VSS centres at x = 40.00 + 74.24 k um and VDD centres at x = 77.12 + 74.24 k um. The phase is read
+from slice 0, and the slice origins are kept on it so that the top's straps lie on the slices' own. Slices 1 and 2 are
+0.16 um and 0.32 um off the phase (see above), which the 2.2 um straps still overlap. Inside, Metal1 rails join the
+straps through via stacks, the membership banks get horizontal Metal5 straps (2.0 um wide, 20 um pitch) across their
+Metal4 supply pins, and the slices' turned translation macros are joined by the TopMetal1 straps directly.
 
-Over the slices, the straps exist in the GDS (the slices' own TopMetal1 pins, drawn again by the top on its nets from
-each slice's south edge to the core's north edge), but the abstract of run top-11 marks them as pins only under the
-slices (y below 31 um) and in the spine (y from 1277 to 1388 um), as the supply rows of the pin table show. A flow
-that reads only the abstract will therefore see no supply pin over the slices.
+Over the slices, the top draws the straps again on its nets at the slices' own TopMetal1 pins, from each slice's south
+edge to the core's north edge, and the abstract marks them as pins. In run top-19 every slice carries 15 VDD and 15 VSS
+pin shapes over its whole height (y from 34.02 to 1466.64 um), as the supply rows of the pin table show, so a flow
+that reads only the abstract sees every strap that the chip's grid must reach.
 
 We assume that the chip runs horizontal TopMetal2 straps over the block as follows:
 
@@ -77,32 +75,35 @@ Connection           TopVia2 at every crossing with a TopMetal1 strap of the sam
 The straps are wider than 5 um, so the kit's TM2.bR applies to them (SG13G2 Layout Rules, section 5.25, TopMetal2):
 TopMetal2 lines must be at least 5 um apart where one of them is wider than 5 um and they run side by side for more
 than 50 um. The assumed grid keeps 90 um between its straps, and any other TopMetal2 that the chip runs beside a strap
-for over 50 um must keep 5 um from it. The block draws no TopMetal2 at all, so it cannot break the rule itself, and
-the strip check confirmed no TopMetal2 or TopVia2 shape in either GDS (runs slice-27 and top-11).
+for over 50 um must keep 5 um from it. The block draws no TopMetal2 at all, so it cannot break the rule itself.
+Sign-off measured no TopMetal2 wiring at either level in runs slice-30 and top-19. The strip check, which also looks
+for TopMetal2 and TopVia2 shapes in the GDS, last found none in runs slice-27 and top-11 and has not been run on the
+present outline.
 
 The top's static IR-drop analysis is fed only at those crossings. ``make power-sources`` runs
 ``scripts/power_sources.py`` on the top's floorplan database, finds every vertical TopMetal1 strap of VDD and VSS,
 including those drawn over the slices, and writes one ideal source at each crossing with an assumed strap's centre line
 into the ``[power]`` table of the top's sign-off configuration. The same table sets the window over which power is
-averaged, the traffic of the bench's workload run (12,458 ns to 31,458.8 ns). Run top-11 had 574 VDD and 585 VSS
-sources. The present table, for the outline above, has 719 and 613. The slice's own run feeds the slice over all of its
-TopMetal1 pins. The 3% static limit of each rail is shared as 1.5% in the slice and 1.5% in the top, because the
-drops of the two levels add. The drop in the chip's own grid down to the crossings comes on top and is not part of
-these figures. A coarser TopMetal2 grid needs a new analysis.
+averaged, the traffic of the bench's workload run (12,458 ns to 31,458.8 ns). Run top-19 was fed at 719 VDD and 613 VSS
+sources. The slice's own run feeds the slice over all of its TopMetal1 pins (15 per rail). The 3% static limit of each
+rail is shared as 1.5% in the slice and 1.5% in the top, because the drops of the two levels add. The drop in the chip's
+own grid down to the crossings comes on top and is not part of these figures. A coarser TopMetal2 grid needs a new
+analysis.
 
-============= ====== ======= ================================== ========================
-Level         Rail   Limit   6200 um by 1400 um outline         6497 um by 1480 um
-============= ====== ======= ================================== ========================
-``ete_slice`` VDD    1.5%    0.12% (1.5 mV), slice-27           see run ...
-``ete_slice`` VSS    1.5%    0.08% (1.0 mV), slice-27           see run ...
-``ete_top``   VDD    1.5%    0.74% (8.9 mV), top-11             see run ...
-``ete_top``   VSS    1.5%    0.63% (7.6 mV), top-11             see run ...
-both levels   VDD    3%      0.87%, slice-27 and top-11         see run ...
-both levels   VSS    3%      0.71%, slice-27 and top-11         see run ...
-============= ====== ======= ================================== ========================
+============= ====== ======= ================ ====================
+Level         Rail   Limit   Static drop      Run
+============= ====== ======= ================ ====================
+``ete_slice`` VDD    1.5%    0.12% (1.5 mV)   slice-30
+``ete_slice`` VSS    1.5%    0.08% (0.96 mV)  slice-30
+``ete_top``   VDD    1.5%    1.33% (16.0 mV)  top-19
+``ete_top``   VSS    1.5%    1.14% (13.7 mV)  top-19
+both levels   VDD    3%      1.46%            slice-30 and top-19
+both levels   VSS    3%      1.22%            slice-30 and top-19
+============= ====== ======= ================ ====================
 
-The drop is static, at 1.2 V, with the power of each level over the workload window (121.7 mW for the block in run
-top-11, which counts each slice at the 24.66 mW of its own run).
+The drop is static, at 1.2 V, with the power of each level over the workload window (113.7 mW for the block in run
+top-19, which counts each slice at the 24.0 mW of its own run). The top's worst points lie at its south-east corner,
+south of slice 3 (16.0 mV on VDD at x = 6366 um, y = 15 um), and leave 0.17% of the top's share of the limit.
 
 Clocks and resets
 -----------------
@@ -111,31 +112,31 @@ Clocks and resets
 both run at 50 ns. Both enter on the west edge.
 
 The insertion delays below run from the clock pin, driven by ``sg13g2_buf_4``, to the clock pins of the sinks,
-without the OCV derate. They come from the views of runs slice-27 and top-11, on the earlier outline. The slices'
+without the OCV derate. They come from the views of runs slice-31 and top-19. The slices'
 registers are reached through the top, so their minimum and maximum add those of the top's delay to the slice pins and
 of the slice's own delay to its registers, and their mean is not given.
 
 ============ ======== ================================ ======== ======= ======= ======= ========
 Clock        Corner   Sinks                            Count    Min     Max     Mean    Spread
 ============ ======== ================================ ======== ======= ======= ======= ========
-``core_clk`` slow     top's registers                  3,442    4.920   5.677   5.191   0.757
-``core_clk`` slow     slices' registers                19,932   5.125   5.800           0.675
-``core_clk`` slow     membership banks                 8        5.030   5.184   5.114   0.154
-``core_clk`` typical  top's registers                  3,442    3.127   3.708   3.269   0.580
-``core_clk`` typical  slices' registers                19,932   3.273   3.705           0.432
-``core_clk`` typical  membership banks                 8        3.176   3.271   3.235   0.095
-``core_clk`` fast     top's registers                  3,442    2.124   2.607   2.229   0.483
-``core_clk`` fast     slices' registers                19,932   2.239   2.538           0.299
-``core_clk`` fast     membership banks                 8        2.169   2.229   2.210   0.060
-``apb_clk``  slow     registers                        88       0.817   0.854   0.845   0.036
-``apb_clk``  typical  registers                        88       0.518   0.548   0.540   0.030
-``apb_clk``  fast     registers                        88       0.353   0.368   0.362   0.016
+``core_clk`` slow     top's registers                  3,442    4.006   5.111   4.279   1.105
+``core_clk`` slow     slices' registers                19,932   4.449   4.870           0.421
+``core_clk`` slow     membership banks                 8        3.720   3.932   3.835   0.211
+``core_clk`` typical  top's registers                  3,442    2.533   3.263   2.713   0.730
+``core_clk`` typical  slices' registers                19,932   2.840   3.161           0.321
+``core_clk`` typical  membership banks                 8        2.346   2.493   2.413   0.147
+``core_clk`` fast     top's registers                  3,442    1.739   2.251   1.859   0.512
+``core_clk`` fast     slices' registers                19,932   1.937   2.191           0.254
+``core_clk`` fast     membership banks                 8        1.601   1.703   1.643   0.102
+``apb_clk``  slow     registers                        88       0.836   0.866   0.860   0.030
+``apb_clk``  typical  registers                        88       0.529   0.556   0.550   0.028
+``apb_clk``  fast     registers                        88       0.358   0.374   0.368   0.016
 ============ ======== ================================ ======== ======= ======= ======= ========
 
 Delays are in ns. The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C). The port
 budgets below count from the mean arrival at the top's own registers, so the chip's tree must bring the buffer
-manager's, the MACs' and the APB master's registers to that arrival. In run top-11 it was 5.19 ns after the
-``core_clk`` pin and 0.85 ns after the ``apb_clk`` pin at the slow corner. The Liberty models carry the insertion delay
+manager's, the MACs' and the APB master's registers to that arrival. In run top-19 it was 4.28 ns after the
+``core_clk`` pin and 0.86 ns after the ``apb_clk`` pin at the slow corner. The Liberty models carry the insertion delay
 in their arcs.
 
 Both resets are active low and asynchronous at the pins, and each is synchronized inside on its own clock. Both clocks
@@ -168,15 +169,17 @@ runs from ``scan_in[k]`` to ``scan_out[k]``, and the chains are stitched by plac
 run to run.
 
 ============ ============ ============================ ===================================
-Chains       Clock        Registers                    Length (runs slice-27 and top-11)
+Chains       Clock        Registers                    Length (runs slice-31 and top-19)
 ============ ============ ============================ ===================================
 0 to 15      ``core_clk`` slice s holds 4s to 4s+3     1,245 (chains 4s) or 1,246
 16 to 19     ``core_clk`` the top's core registers     860 (16, 18) or 861 (17, 19)
 20           ``apb_clk``  the top's APB registers      88
 ============ ============ ============================ ===================================
 
-A chain never mixes the two clocks and never ends on the first stage of a synchronizer. Our scan shift simulation
-passed every chain at these lengths on the final netlists of runs slice-27 and top-11.
+A chain never mixes the two clocks and never ends on the first stage of a synchronizer. The lengths are those of the
+stitching reports, and they are the same as in runs slice-27 and top-11. Our scan shift simulation passed chains 0 to
+3 at these lengths on the slice's final netlist of run slice-31. On the whole block it last passed on the final
+netlists of runs slice-27 and top-11, and its run on the netlists of top-19 has not completed.
 
 Shift is constrained by the ``shift`` mode (``sdc/ete_top_shift.sdc``, and ``ete_top_shift.sdc`` among the views). Both
 clocks run at 50 ns (20 MHz) and stay asynchronous with the functional mode's crossing bounds, ``scan_en`` and
@@ -212,28 +215,34 @@ Ports                                                               Clock       
                                                                                              no hold check
 =================================================================== ============ =========== ==============
 
-Every port budget was met at every corner in both modes in the views of runs slice-27 and top-11 (earlier outline).
-The worst slack of the port paths was:
+Every port budget was met at every corner in both modes in the views of run top-19. The worst slack of the port
+paths was:
 
 ===== ======= ======================= ======================= ======================== =========================
 Mode  Corner  Setup, inputs           Setup, outputs          Hold, inputs             Hold, outputs
 ===== ======= ======================= ======================= ======================== =========================
-func  slow    0.140 ``bm3_valid``     1.583 ``scan_out[14]``  0.201 ``apb_pwdata[27]`` 0.350 ``mac3_data[45]``
-func  typical 1.914 ``bm3_valid``     3.147 ``scan_out[14]``  0.110 ``apb_pwdata[27]`` 0.253 ``apb_pslverr``
-func  fast    2.843 ``bm3_valid``     4.130 ``scan_out[14]``  0.035 ``bm0_data[10]``   0.151 ``apb_prdata[29]``
-shift slow    1.920 ``core_rst_n``    34.688 ``scan_out[14]`` as func                  as func
-shift typical 2.579 ``core_rst_n``    36.252 ``scan_out[14]`` as func                  as func
-shift fast    2.972 ``core_rst_n``    37.235 ``scan_out[14]`` as func                  as func
+func  slow    0.940 ``bm0_valid``     1.843 ``scan_out[12]``  0.202 ``apb_pwdata[23]`` 0.480 ``apb_pslverr``
+func  typical 2.395 ``bm0_valid``     3.372 ``scan_out[12]``  0.109 ``apb_pwdata[23]`` 0.268 ``apb_pslverr``
+func  fast    3.173 ``bm0_valid``     4.118 ``mac3_bytes[2]`` 0.007 ``bm2_data[16]``   0.165 ``apb_pslverr``
+shift slow    3.020 ``core_rst_n``    34.948 ``scan_out[12]`` as func                  as func
+shift typical 3.397 ``core_rst_n``    36.477 ``scan_out[12]`` as func                  as func
+shift fast    3.601 ``core_rst_n``    37.428 ``scan_out[12]`` as func                  as func
 ===== ======= ======================= ======================= ======================== =========================
 
-Slacks are in ns. Inside the block, the same run missed setup by 0.383 ns and hold by 0.134 ns at the fast corner,
-which are sign-off items and not port paths.
+Slacks are in ns. Inside the block, the same run missed setup by 0.280 ns at the slow corner on one endpoint of the
+west block (``u_regs.table_addr[11]`` to ``u_regs.g_data_byte[3].value[6]``), which is a sign-off item and not a port
+path. Hold was met at every corner.
 
 Sign-off (``signoff run``) judged each level with its own configuration: the testbench on RTL and netlists, coverage
 and mutants, equivalence, clock-domain crossings, setup and hold in both modes at the three corners with extracted
 parasitics and 5% OCV, port budgets and port skew, slew, capacitance and fanout, placement, routing, antennas, the
-power grid, static IR drop, DRC and LVS. Runs slice-27 and top-11 ended SIGNOFF OPEN at both levels, on slack, clock
-slew and electrical limits (and at the top on the slice's own verdict), and ``signoff/pending`` lists what is still
+power grid, static IR drop, DRC and LVS. Run slice-30 ended SIGNOFF PASS with 28 checks passed, and the clean
+checkout's slice, run slice-31, gave the same figures. Run top-19 was not signed off. It is open on slack (-0.280 ns
+on 1 endpoint), on clock slew (583 ps at the typical corner on 30 clock pins of the bank arbiter, against 150 ps) and on
+electrical limits (2 pins over 300 fF and 1 over its slew limit at the slow corner). Its goals check ended in an error,
+because the aspect-ratio goal names figures that sign-off does not measure. The top's DRC, LVS, IR drop, antenna, macro
+and crossing checks passed. Its levels and record checks also failed, because the record of that checkout still held
+the figures of the earlier outline, so slice-31 failed on its record alone. ``signoff/pending`` lists what is still
 open. These were left out:
 
 - The kit's extra DRC rules at the top. Its configuration sets ``extra_rules = false`` under ``[decks]``, as for a
@@ -242,8 +251,8 @@ open. These were left out:
 - Density rules, at both levels.
 - DRC and LVS inside the slices at the top, which the slice's own run covers, and inside the SRAM macros.
 - Antenna ratios of the slices' inputs at the top, since the slice abstract that sign-off reads has no antenna
-  values. ``make signoff`` now also runs a strict copy of the kit's antenna deck on the top's merged GDS, which had
-  not run in top-11.
+  values. ``make signoff`` also runs a strict copy of the kit's antenna deck on the top's merged GDS. On run top-19
+  the deck wrote no report, so it gave no result, and ``signoff/pending`` keeps its last result, from run top-11.
 - Flat timing at the top. Sign-off timed the top on the slice's Liberty models, and our flat timing check across both
   levels is separate.
 - IR drop beyond the static case, fed as described under Power.
