@@ -46,6 +46,8 @@ Record                                 Decision
 ``top-09-freeze-outline.rst``         the top at the freeze outline: clock wires estimated as
                                        routed, 800 um trunk stages, diodes across the slices'
                                        edge, Metal3 capacity at global route
+``top-10-clean-freeze.rst``           ``make signoff`` from a clean checkout at the freeze
+                                       outline; the strict antenna deck passes at the top
 ``cells-01-growth.rst``               where the cells between synthesis and the routed strip
                                        come from, by class and stage; candidates for removal
 =====================================  =====================================================
@@ -57,8 +59,8 @@ Rows from slice-18 on read sign-off's capacitance factors where they name the st
 setup and hold figures of slice-23, slice-24 and top-10 are ``signoff run``'s own. Rows 5_1_grt and 4_cts
 are the flow's reports in its implementation constraints, where scan enable is left free.
 
-``ete_top_6_final.png`` and ``ete_slice_6_final.png`` show the routed top and slice of the clean checkout
-(runs top-11 and slice-27). ``ete_top_3_place.png`` shows the placed top: the membership banks in two columns at the west, with the
+``ete_top_6_final.png`` and ``ete_slice_6_final.png`` show the routed top and slice of the clean checkout at the
+freeze outline (runs top-19 and slice-31). ``ete_top_3_place.png`` shows the placed top: the membership banks in two columns at the west, with the
 APB slave, registers and counters in the band between the pairs, the spine along the north edge and the
 four slice abstracts under it. ``ete_slice_3_place.png`` shows the placed slice: the translation macros
 standing side by side at the west under the parser band, their pins facing the channel between them, and

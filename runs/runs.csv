@@ -52,3 +52,5 @@ top-15,ete_top,rtl 21349dd,5_1_grt (failed),,,,134,,,,top-09-freeze-outline.rst
 top-16,ete_top,rtl 21349dd,5_1_grt (failed),,,,37,,,,top-09-freeze-outline.rst
 top-17,ete_top,rtl 21349dd,5_1_grt (failed),,,,21,,,,top-09-freeze-outline.rst
 top-18,ete_top,rtl 21349dd,5_1_grt,-0.300,-0.3,-0.300,0,,,,top-09-freeze-outline.rst
+slice-31,ete_slice,rtl ee63745,6_final (eco; clean checkout),0.130,0.0,0.036,0,0,547551,22400,top-10-clean-freeze.rst
+top-19,ete_top,rtl 21349dd,6_final (eco; clean checkout),-0.280,-0.3,0.008,0,0,489940,25246,top-10-clean-freeze.rst
