@@ -34,15 +34,17 @@ at RTL freeze (Floorplan, Die outline at RTL freeze): 6497 um by 1480 um, with s
 | Sustained rate per slice, 60-byte frames with PUSH 2 | at least 23 Mpps | 23.0 Mpps | bench `workload` |
 | First beat in to first beat out, no bank contention | at most 14 cycles | 14 | bench `latency` |
 | Outline | strip of about 4.5:1; 9.40 to 9.85 mm2 | 6497 um by 1480 um (4.39:1), 9.616 mm2 | top-19 |
-| Utilization of the strip | 53% | see the strip check below | strip check, slice-31 and top-19 |
-| Channels between slices | at most 40 um | 39.36 um | strip check |
+| Utilization of the strip | 53% | 53.9% of the 9.425 mm2 core | strip check, slice-31 and top-19 |
+| Channels between slices | at most 40 um | 39.04 to 39.52 um (slices on the site grid) | strip check, top-19 |
 | Layers | Metal1 to TopMetal1, no TopMetal2 | no TopMetal2 or TopVia2 in either GDS | strip check |
-| Static IR drop per rail | 3% (1.5% per level) | slice: 0.12%; top: passes sign-off | slice-30, top-19 |
+| Static IR drop per rail | 3% (1.5% per level) | slice: 0.12% VDD, 0.08% VSS; top: 1.33% VDD, 1.14% VSS, fed only at the assumed TopMetal2 crossings | slice-30, top-19 |
 | Clock slew at the typical corner | 150 ps | slice: 122 ps; top: 583 ps on 30 pins | slice-30, top-19 |
 | Cells per slice (estimate) | about 17,000 | 22,400 placed | slice-30 |
-| All placed cells (estimate) | about 82,000 | see the strip check below | strip check |
-| Port check 1: sky130 netlist equivalent to IHP's | proved | see the own checks below | `make port-equiv` |
-| Port check 2: same output streams and cycles | identical | see the own checks below | `make port-sim` |
+| All placed cells (estimate) | about 82,000 | 114,846 placed (25,246 in the top, 4 x 22,400) | strip check, top-19 |
+| Port check 1: sky130 netlist equivalent to IHP's | proved | proved at both levels | `make port-equiv`, clean checkout |
+| Port check 2: same output streams and cycles | identical | identical | `make port-sim`, clean checkout |
+| Antennas across the slices' edge (the kit's deck made stricter) | no ratio over 220 | none over 220; one at 201.2 | `make antenna-strict`, top-19 |
+| Flat timing across the levels | no negative slack | func slow setup -0.280 ns on 1 endpoint inside the top; hold met at both corners | flat timing, slice-31 and top-19 |
 | Sign-off (`signoff run`) | SIGNOFF PASS at both levels | slice: SIGNOFF PASS; top: open (slack, clocks, electrical, goals) | slice-30, top-19 |
 
 `OUT_FIFO_DEPTH` is 2, the value of the accepted range 2 to 8 that comes nearest the cell estimate. The cell counts
@@ -62,8 +64,11 @@ the logic itself never grows. The slice has 4,983 registers against the 4,400 pl
 - Goals: the locked aspect-ratio goal reads `width_um / height_um`, which sign-off does not measure (it measures
   `die_width_um` and `die_height_um`), so the goal errors. The die is 4.39:1, inside 4.2 to 4.8. The limit's formula
   needs the `die_` prefix; it stays in `signoff/pending`.
-- The top's record of figures (`runs/signoff.csv`) and `levels` were read in the clean checkout before the slice's
-  record was updated; see the run record for the sign-off run that followed on the same build.
+- The clean checkout's `make signoff` printed MAKE SIGNOFF FAIL (`runs/top-19-make-signoff.txt`). Besides the top's
+  open items, three failures were the project's own and were mended afterwards on the same build with nothing
+  rebuilt: both levels' records of figures still held the old outline's (the slice then failed only `record`, and
+  the top's `levels` failed on the slice's verdict), and the strict antenna check wrote no report because of a
+  relative path. `runs/top-10-clean-freeze.rst` gives the runs that followed.
 - Clock dummy loads (1,957 cells over the strip) and over-sized repair serve no function and are not yet removed
   (`runs/cells-01-growth.rst`).
 - Not run: the kit's extra DRC rules and density rules at the top (`extra_rules = false`, as a release of over
