@@ -19,16 +19,16 @@ ete_top,bench_latency_cycles,14
 ete_top,bench_slice_mpps,23.002
 ete_top,bench_workload_from_ns,12458
 ete_top,bench_workload_to_ns,31458.8
-ete_top,cell_area_um2,489160
-ete_top,core_area_um2,8.50253e+06
-ete_top,die_area_um2,8.68e+06
-ete_top,excepted_endpoints,352
+ete_top,cell_area_um2,489944
+ete_top,core_area_um2,9.42545e+06
+ete_top,die_area_um2,9.61556e+06
+ete_top,excepted_endpoints,356
 ete_top,exceptions,10
-ete_top,hold_slack_ns,0.042077
+ete_top,hold_slack_ns,0.007583
 ete_top,max_delays_ns,12.695
 ete_top,period_ns,8.695
-ete_top,power_mw,122.989
-ete_top,setup_slack_ns,-0.136693
+ete_top,power_mw,113.693
+ete_top,setup_slack_ns,-0.280352
 ete_top,synth_cells,17899
-ete_top,timed_endpoints,21890
-ete_top,wire_length_um,3.28371e+06
+ete_top,timed_endpoints,21892
+ete_top,wire_length_um,3.30062e+06

@@ -32,8 +32,10 @@ After it, on the same build folder and with nothing rebuilt:
   top-19's GDS in 20 minutes: no gate input over a ratio of 220, one at 201.2 (a hold buffer's input on Metal3).
   Top-11 had 24 over 220, up to 887.5, all on nets across the slices' edge, which now carry diodes.
   ``make antenna-strict-bad`` passed.
-- ``signoff run --record`` ran again at both levels with the updated pending list (the top's rows below, the
-  slice's removed); see the README for its verdicts.
+- ``signoff run --record`` ran again at both levels at commit 3e00792, with the updated pending list: the slice
+  gives SIGNOFF PASS (28 checks), and the top SIGNOFF OPEN with 26 checks passed, levels among them, and slack,
+  clocks, electrical and goals open (``top-19-signoff.txt``). A first top run beside the slice's read the slice's
+  folder while it was emptied, and its LVS could not see the slice signed off; it was stopped and run again.
 
 Top-19 in sign-off::
 

@@ -11,8 +11,8 @@ reference.
 ![Routed top level at the outline of RTL freeze: membership banks at the west, the spine along the north edge, four slices (run top-19)](runs/ete_top_6_final.png)
 
 **The design is not signed off.** The slice is: at the outline of RTL freeze, `signoff run` gives SIGNOFF PASS for
-`ete_slice` with all 28 of its checks (run slice-30 with `--record`; the clean checkout's slice, slice-31, read the
-same figures). The top is not. `make signoff` ran from a clean checkout: the slice was built at commit fa09ab4 from an
+`ete_slice` with all 28 of its checks, on the clean checkout's build (run slice-31, `signoff run --record` at commit
+3e00792) and on run slice-30. The top is not: on the same build it ends SIGNOFF OPEN with 26 checks passed and slack, clocks, electrical and goals open (run top-19, `runs/top-19-signoff.txt`). `make signoff` ran from a clean checkout: the slice was built at commit fa09ab4 from an
 empty build folder, and the top, whose flow changed after it, at commit df6e5bb in the same folder, where make kept
 the slice since none of its inputs had changed (runs slice-31 and top-19). The top passes DRC, LVS, IR drop,
 antennas, macros, crossings, equivalence and the function checks, and misses setup by 0.280 ns on one path, clock
@@ -45,7 +45,7 @@ at RTL freeze (Floorplan, Die outline at RTL freeze): 6497 um by 1480 um, with s
 | Port check 2: same output streams and cycles | identical | identical | `make port-sim`, clean checkout |
 | Antennas across the slices' edge (the kit's deck made stricter) | no ratio over 220 | none over 220; one at 201.2 | `make antenna-strict`, top-19 |
 | Flat timing across the levels | no negative slack | func slow setup -0.280 ns on 1 endpoint inside the top; hold met at both corners | flat timing, slice-31 and top-19 |
-| Sign-off (`signoff run`) | SIGNOFF PASS at both levels | slice: SIGNOFF PASS; top: open (slack, clocks, electrical, goals) | slice-30, top-19 |
+| Sign-off (`signoff run`) | SIGNOFF PASS at both levels | slice: SIGNOFF PASS (28 checks); top: SIGNOFF OPEN (26 passed; slack, clocks, electrical, goals open) | slice-31, top-19 |
 
 `OUT_FIFO_DEPTH` is 2, the value of the accepted range 2 to 8 that comes nearest the cell estimate. The cell counts
 stay above the estimates, and `runs/cells-01-growth.rst` says why: synthesis gives 81,851 cells, and the design-rule
