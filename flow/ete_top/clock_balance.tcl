@@ -1,4 +1,5 @@
-# Tap delays after the tree, then the repair of flow/common/cts.tcl
+# Buffers on long last-level clock nets (clock_split.tcl), tap delays after the tree, then the repair of
+# flow/common/cts.tcl
 
 # Each tap's group is timed at its mean late arrival at the slow corner. A slice counts with its pin arrival
 # plus the mean of its view's min_clock_tree_path and max_clock_tree_path, since its port budgets are counted
@@ -7,6 +8,9 @@
 # gives the 6.5 ns read more of the cycle and eases the macros' hold on their inputs.
 set block [ord::get_db_block]
 estimate_parasitics -placement
+if {[env_var_exists_and_non_empty CLOCK_SPLIT_SLEW]} {
+  source $::env(FLOW_DIR)/clock_split.tcl
+}
 
 set view_latency 0.0
 foreach lib $::env(SLOW_LIB_FILES) {

@@ -100,7 +100,9 @@ export GRT_REPAIR_BUFFERS = 1
 export GRT_CAP_MARGIN = 40
 export GRT_SLEW_MARGIN = 40
 export GRT_REPAIR_SETUP = 1
-export GRT_SETUP_MARGIN = 0.3
+# A read-multiplexer path went from +1.72 ns at global route to -0.28 ns at sign-off (run top-19); most of it
+# was Metal5's capacitance, now estimated as extracted (flow/common/layer_rc.tcl), and the rest is kept in hand
+export GRT_SETUP_MARGIN = 0.5
 export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/place.tcl
 
 # Clock tree
@@ -119,6 +121,12 @@ export CTS_BUF_DISTANCE = 100
 # A spine tap's registers spread over a slice's width, and leaf wires up to the tree builder's choice gave 731 ps
 # of clock slew at the typical corner (run top-13). Clusters stay within 100 um, as in the slice.
 export CTS_CLUSTER_DIAMETER = 100
+# Long last-level nets of the tree get buffers before the taps are balanced (clock_split.tcl): a net whose
+# slowest load reads over 0.12 ns at the slow corner on placement estimates, for loads over 150 um from its
+# driver. One such net read 0.28 ns at placement and 0.58 ns at sign-off at the typical corner (run top-19).
+export CLOCK_SPLIT_CELL = sg13g2_buf_16
+export CLOCK_SPLIT_SLEW = 0.12
+export CLOCK_SPLIT_REACH = 150
 # Delay cells for the taps, with a first guess of their step at the slow corner in ns
 export BALANCE_CELLS = sg13g2_dlygate4sd3_1 0.6 sg13g2_buf_2 0.12
 export BANK_CLOCK_LEAD = 0.5

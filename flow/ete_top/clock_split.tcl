@@ -1,0 +1,115 @@
+# Buffers on the tree's long last-level nets, before the taps are balanced
+
+# The tree builder stops dividing a region once it holds CTS_CLUSTER_SIZE clusters, whatever its size. The
+# west tap's 256 sinks lie over 1.36 by 1.21 mm, so each last region was about 340 by 600 um, and one net of
+# its third level ran from its buffer to three leaf buffers and two registers up to 650 um away. Placement
+# estimated 0.28 ns of slew at its far pins at the typical corner, global route 0.94 ns, and sign-off read
+# 0.58 ns against 150 ps on the 30 registers below it (run top-19, u_bank_arbiter/stage_port[0][24]).
+#
+# Each net that the tree builder made (driven by a clkbuf_ cell) and whose slowest load reads more than
+# CLOCK_SPLIT_SLEW ns at the slow corner on placement estimates gets one buffer for each group of its loads
+# that lie over CLOCK_SPLIT_REACH um from its driver. A group takes the farthest load left and every other far
+# load within CLOCK_SPLIT_REACH of it, and its buffer goes halfway from the driver to the group's centre, so
+# that the driver's wire and the buffer's are each about half the old one. Nets that the new buffers drive are
+# judged the same way in the next round, for up to three rounds. The taps are balanced afterwards, so the
+# buffers' delay counts into each group's mean.
+set split_cell $::env(CLOCK_SPLIT_CELL)
+set split_slew $::env(CLOCK_SPLIT_SLEW)
+set split_reach [expr {round($::env(CLOCK_SPLIT_REACH) * [$block getDbUnitsPerMicron])}]
+estimate_parasitics -placement
+
+proc ::split_distance {a b} {
+  expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
+}
+
+proc ::split_worst_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+  }
+  return $worst
+}
+
+proc ::split_candidates {block} {
+  set nets {}
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]] && ![string match clkrep_split_* [$inst getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend nets [$iterm getNet]
+      }
+    }
+  }
+  return $nets
+}
+
+set split_count 0
+for {set round 0} {$round < 3} {incr round} {
+  set round_count $split_count
+  foreach net [split_candidates $block] {
+    set worst [split_worst_slew $net]
+    if {$worst <= $split_slew} {
+      continue
+    }
+    set driver {}
+    set far {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [lrange [$iterm getAvgXY] 1 2]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        set point [lrange [$iterm getAvgXY] 1 2]
+        set distance [split_distance $point $driver]
+        if {$distance > $split_reach} {
+          lappend far [list $distance $point "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        }
+      }
+    }
+    set far [lsort -real -decreasing -index 0 $far]
+    set groups 0
+    while {[llength $far] > 0} {
+      set seed [lindex $far 0 1]
+      set group {}
+      set rest {}
+      foreach load $far {
+        if {[split_distance [lindex $load 1] $seed] <= $split_reach} {
+          lappend group $load
+        } else {
+          lappend rest $load
+        }
+      }
+      set far $rest
+      set x 0
+      set y 0
+      foreach load $group {
+        set x [expr {$x + [lindex $load 1 0]}]
+        set y [expr {$y + [lindex $load 1 1]}]
+      }
+      set x [expr {($x / [llength $group] + [lindex $driver 0]) / 2.0 / [$block getDbUnitsPerMicron]}]
+      set y [expr {($y / [llength $group] + [lindex $driver 1]) / 2.0 / [$block getDbUnitsPerMicron]}]
+      insert_buffer -buffer_cell $split_cell -net [$net getName] \
+        -load_pins [lmap load $group {sta::find_pin [lindex $load 2]}] \
+        -location [list $x $y] -buffer_name clkrep_split_$split_count -net_name clkrep_split_net_$split_count
+      incr split_count
+      incr groups
+    }
+    estimate_parasitics -placement
+    puts [format "clock_split: %s %.3f ns, %d buffers, then %.3f ns" [$net getName] $worst $groups \
+      [split_worst_slew $net]]
+  }
+  if {$split_count == $round_count} {
+    break
+  }
+}
+set worst 0.0
+foreach net [split_candidates $block] {
+  set worst [expr {max($worst, [split_worst_slew $net])}]
+}
+puts [format "clock_split: %d buffers; worst slew below the tree's buffers %.3f ns" $split_count $worst]
