@@ -38,6 +38,19 @@ foreach name $banks {
   incr index
 }
 
+# The 40 um gaps between the two bank columns, beside each bank, stay free of standard cells. Cells placed in
+# those pockets could only be reached down the gap, and global routing took a clock net to two registers there
+# round the bank on its east side and back over it on Metal5: 2,444 um of wire for 370 um between pins, and
+# 482 ps of clock slew at the typical corner (run top-20). The channels between the rows keep their cells.
+foreach name $banks index [lsearch -all $banks *] {
+  if {$index >= 4} {
+    continue
+  }
+  set west [[$block findInst $name] getBBox]
+  set east [[$block findInst [lindex $banks [expr {$index + 4}]]] getBBox]
+  odb::dbBlockage_create $block [$west xMax] [$west yMin] [$east xMin] [$west yMax]
+}
+
 foreach name [concat $slices $banks] {
   [$block findInst $name] setPlacementStatus LOCKED
 }
