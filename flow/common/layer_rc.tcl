@@ -9,14 +9,17 @@ set rc_lines [split [read $channel] \n]
 close $channel
 
 #
-# Metal5 is the exception. The kit's estimate gives it 0.086 fF/um, but nets routed mostly on Metal5 extract at
-# 0.16 fF/um in the slice and 0.19 to 0.20 fF/um in the top (runs slice-31 and top-19, sign-off's nominal
-# extraction against each net's routed length by layer; Metal2 to Metal4 read at or under the kit's values).
-# Global routing puts the long nets there, so repair at global route saw them at half their load: a
-# two-input gate in the west block's read multiplexer drove 339 um of Metal5 estimated at 42 fF and extracted
-# at 101 fF, and the path went from +1.72 ns at global route to -0.28 ns at sign-off; the two registers over
-# 300 fF drove 410 um and 1050 um of Metal5 (run top-19). Metal5 is estimated at 0.18 fF/um, between the two.
-set metal5_capacitance 1.8E-04
+# Metal5 may be given its own value (METAL5_CAPACITANCE, pF/um). The kit's estimate gives it 0.086 fF/um, but
+# nets routed mostly on Metal5 extract at 0.16 fF/um in the slice and 0.19 to 0.20 fF/um in the top (runs
+# slice-31 and top-19, sign-off's nominal extraction against each net's routed length by layer; Metal2 to
+# Metal4 read at or under the kit's values). Global routing puts the top's long nets there, so its repair at
+# global route saw them at half their load: a two-input gate in the west block's read multiplexer drove 339 um
+# of Metal5 estimated at 42 fF and extracted at 101 fF, and the path went from +1.72 ns at global route to
+# -0.28 ns at sign-off; the two registers over 300 fF drove 410 um and 1050 um of Metal5 (run top-19).
+set metal5_capacitance {}
+if {[info exists ::env(METAL5_CAPACITANCE)] && $::env(METAL5_CAPACITANCE) ne ""} {
+  set metal5_capacitance $::env(METAL5_CAPACITANCE)
+}
 foreach {corner factor} {slow 1.12 fast 0.88} {
   foreach line $rc_lines {
     set words [string trim $line]
@@ -27,7 +30,8 @@ foreach {corner factor} {slow 1.12 fast 0.88} {
     if {$index >= 0} {
       incr index
       set value [lindex $words $index]
-      if {[lindex $words 0] eq "set_layer_rc" && [lindex $words [expr {[lsearch -exact $words -layer] + 1}]] eq "Metal5"} {
+      if {$metal5_capacitance ne {} && [lindex $words 0] eq "set_layer_rc"
+          && [lindex $words [expr {[lsearch -exact $words -layer] + 1}]] eq "Metal5"} {
         set value $metal5_capacitance
       }
       lset words $index [expr {$value * $factor}]

@@ -69,6 +69,11 @@ export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
 
 # Wire parasitics at sign-off's corners (slow and fast capacitance factors)
 export LAYER_PARASITICS_FILE = $(COMMON_DIR)/layer_rc.tcl
+# Metal5 keeps the kit's estimate here (no METAL5_CAPACITANCE). With the extracted value, the slice's repair at
+# global route resized 267 cells and put in 153 buffers (137 and 88 before), its routed setup read -0.400 ns
+# before the last repair (-0.296 before), and after it -0.047 ns on a clock gate's enable
+# (u_regs/address[1] to u_regs/g_register[12].u_gate), where the kit's estimate had closed at +0.130 ns
+# (runs slice-31 and slice-32).
 
 # Placement
 export PLACE_DENSITY = 0.62

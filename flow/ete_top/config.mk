@@ -81,6 +81,10 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(COMMON_DIR)/scan_stitch.tcl
 # Wire parasitics at sign-off's corners (slow and fast capacitance factors)
 export LAYER_PARASITICS_FILE = $(COMMON_DIR)/layer_rc.tcl
 export CLOCK_WIRE_LAYER = Metal4
+# Metal5 at its extracted capacitance, 0.18 fF/um against the kit's 0.086 (flow/common/layer_rc.tcl): with it,
+# the read-multiplexer path that sign-off read at -0.280 ns was repaired at global route and passed at +0.388 ns,
+# and no register output stayed over 300 fF (runs top-19 and top-20)
+export METAL5_CAPACITANCE = 1.8E-04
 
 # Placement
 export PLACE_DENSITY = 0.60
