@@ -78,10 +78,9 @@ Run                Stimulus and what it adds
 Demands and results
 -------------------
 
-The results come from the sign-off runs of the clean checkout at commit 99e3a38 (runs slice-27 and top-11) and of
-run slice-29 (commit 75e42d3), whose function checks gave the same figures as slice-27. The RTL, the model and the
-bench have not changed since 99e3a38. For this record we also ran ``make fourstate`` and ``make fourstate-bad`` at
-commit b442cba in a separate checkout. Sign-off was not run for it.
+The results come from ``make signoff`` in a clean checkout of commit fa7309d with an empty build folder (runs
+slice-33 and top-22): sign-off's runs at both levels and our own checks, the failing cases among them. The RTL has
+not changed since its freeze (21349dd), and the bench and model since fa09ab4, which added the ``resets`` run.
 
 .. list-table::
    :header-rows: 1
@@ -94,25 +93,25 @@ commit b442cba in a separate checkout. Sign-off was not run for it.
    * - Sustained workload at 23 Mpps per slice
      - ``workload``
      - 23.002 Mpps on every slice, and all 1,852 frames within 14 cycles (largest 13). Passes on the RTL and on both
-       netlists of each level (slice-27, top-11, slice-29). Goal ``bench_slice_mpps`` met (top-11).
+       netlists of each level (slice-33, top-22). Goal ``bench_slice_mpps`` met (top-22).
      -
    * - Latency of at most 14 cycles
      - ``latency``, and the bound in every run
-     - Largest 14, all 768 frames checked. Goal ``bench_latency_cycles`` met (top-11).
+     - Largest 14, all 768 frames checked. Goal ``bench_latency_cycles`` met (top-22).
      - The pipeline's own figures of 12 and 13 cycles are not checked.
    * - Activity for power from the workload
      - sign-off power on ``workload``
-     - 24.66 mW per slice (slice-27), 23.78 mW (slice-29), 121.7 mW for the top (top-11), typical corner.
-     - Partly. The power window is not set, so the figure averages the whole 34.4 us run, including the 12.5 us of
-       configuration before the frames.
+     - 23.99 mW per slice (slice-33), 114.7 mW for the block, each slice counted at its own figure (top-22),
+       typical corner, averaged over the frames of the run (12,458 ns to 31,458.8 ns).
+     - Activity comes from a run without cell delays, so glitch power is left out.
    * - Bench on the RTL and on the netlists
      - sign-off bench and gatesim
-     - All eleven runs pass on the RTL (the twelfth, ``resets``, came after those runs), and on the synthesized and final netlists from three random starts and
-       from all ones (slice-27, top-11, slice-29).
+     - All twelve runs pass on the RTL, and on the synthesized and final netlists from three random starts and
+       from all ones (slice-33, top-22).
      -
    * - Each reset alone in mid-traffic
      - ``reset_core``, ``reset_apb``
-     - Pass (slice-27, top-11, slice-29). Eleven frame tails were offered after a core reset.
+     - Pass (slice-33, top-22). Eleven frame tails were offered after a core reset.
      -
    * - An access in the first cycle after each reset
      - ``reset_core``, ``reset_apb``, ``reset_both``, ``apb``
@@ -132,9 +131,8 @@ commit b442cba in a separate checkout. Sign-off was not run for it.
      - ``reset_both``, gatesim
      - Pass. Both resets together from the uninitialised RTL (one Verilator seed), and every run from three random
        starts and all ones on both netlists.
-     - ``resets`` covers each reset alone and both at their minimum from a random start. It passed in sign-off's
-       bench on the RTL at commit fa09ab4 (``signoff run --only design,bench``, both levels), and passed with seeds
-       7 to 12 in a separate build. Its netlist results come from the clean checkout of that commit.
+     - ``resets`` covers each reset alone and both at their minimum from a random start. It passed on the RTL and on
+       both netlists of each level (slice-33, top-22), and with seeds 7 to 12 in a separate build.
    * - Resets in each cycle of a transfer between clocks
      - ``reset_core``, ``reset_apb``
      - Pass. Core reset: 12 accesses refused, 9 completed while meeting the reset, 15 done before it. APB reset: 32
@@ -148,32 +146,30 @@ commit b442cba in a separate checkout. Sign-off was not run for it.
      -
    * - Four-state: no control output unknown after reset
      - ``make fourstate``
-     - FOURSTATE PASS (clean checkout, and our run at b442cba). Every slice sent one frame and gave two counter
-       events.
+     - FOURSTATE PASS (clean checkout at fa7309d). Every slice sent one frame and gave two counter events.
      - RTL only. ``mac_data``, ``mac_bytes``, ``mac_port``, ``apb_prdata`` and ``scan_out`` are not checked.
    * - Scan shift through every chain
      - ``make scan-shift``
-     - SCAN PASS on the final netlists of slice-27 and top-11: all 21 chains at their lengths, 974 reset pins
-       inactive in all 1,406 shift cycles, all 14 reset-pipeline registers at 0 and 1. The ``make signoff`` item
-       itself read the placed netlists, and passed.
-     - Shift only, no capture. Not run on slice-29.
+     - SCAN PASS on the final netlists of slice-33 and top-22: all 21 chains at their lengths, 1,014 reset pins
+       inactive in all 1,406 shift cycles, all 14 reset-pipeline registers at 0 and 1.
+     - Shift only, no capture.
    * - Coverage of 90% of lines and branches
      - sign-off coverage, all runs
-     - Slice 99.48% of lines (573 of 576) and 99.18% of branches (243 of 245), slice-27 and slice-29. Top 99.64%
-       (834 of 837) and 99.43% (351 of 353), top-11.
+     - Slice 99.48% of lines (573 of 576) and 99.18% of branches (243 of 245), slice-33. Top 99.64%
+       (834 of 837) and 99.43% (351 of 353), top-22.
      - The places listed under Coverage.
    * - Mutants, 26 of 30 and 14 of 20 in control logic
      - sign-off mutants
-     - Slice 27 of 30 and 20 of 20 (slice-27, slice-29). Top 27 of 30 and 19 of 20 (top-11).
+     - Slice 27 of 30 and 20 of 20 (slice-33). Top 27 of 30 and 19 of 20 (top-22).
      - The survivors listed under Mutants.
    * - Final netlist equal to the synthesized one and to the RTL
      - sign-off equiv and rtl
-     - Pass at both levels (slice-27, top-11, slice-29).
+     - Pass at both levels (slice-33, top-22).
      - Functional mode only. At the top, 8 of 14,496 points (APB request address bits) rest on 64 random runs of
        20,000 cycles.
    * - Clock-domain crossings
      - sign-off crossings
-     - Every crossing of the top has its listed scheme and structure (top-11). The slice has none.
+     - Every crossing of the top has its listed scheme and structure (top-22). The slice has none.
      - The stability of qualified data is left to the bench.
    * - Port check 1, sky130 netlist equivalent to IHP's
      - ``make port-equiv``
@@ -186,18 +182,20 @@ commit b442cba in a separate checkout. Sign-off was not run for it.
      - Only ``workload``, in functional mode, on the same port synthesis.
    * - Each own check fails on a bad input
      - the ``*-bad`` targets
-     - ``fourstate-bad`` reported ``mac*_valid`` unknown in core cycle 13 (our run at b442cba).
-       ``check-floorplan-bad`` named all 16 faults (clean checkout). The port check's faults are above.
-     - ``scan-shift-bad``, ``flat-timing-bad`` and ``strip-check-bad`` have no kept result and were not rerun. They
-       are in neither ``make signoff`` nor CI.
+     - In the clean checkout: ``fourstate-bad`` reported ``mac*_valid`` unknown in core cycle 13,
+       ``check-floorplan-bad`` named all 16 faults, ``scan-shift-bad`` found its shortened chain,
+       ``flat-timing-bad`` caught the hold misses from the top into the slices, and ``strip-check-bad``,
+       ``antenna-strict-bad`` and ``views-bad`` caught every planted fault. The port check's faults are above.
+     -
 
 Sign-off also asks the project's own scripts for flat timing across the levels and for the targets that the
-``signoff`` command does not measure. ``make flat-timing`` is open at -0.137 ns of setup on 3 paths inside the top with
-hold met (sign-off outputs of slice-26 and top-13). ``make strip-check`` passed in the clean checkout (59.7% of the
-strip, 39.36 um channels, no TopMetal2 in either GDS, which also keeps the kit's TM2.bR spacing) and is open at 60.6%
-on slice-26 and top-12. CI (``make ci``) runs the lock, design, bench, coverage and mutant checks of both levels on
-every landing, and its logs are not kept with these runs. Two demands do not apply. No SBY or EQY proof is run (the
-port proof uses ABC), and the constraints set no clock-path slew limit.
+``signoff`` command does not measure. In the clean checkout ``make flat-timing`` passed in both modes at both corners
+(worst setup +0.037 ns inside a slice, worst hold +0.024 ns), and ``make strip-check`` passed (54.0% of the core,
+channels of 39.04 to 39.52 um, no TopMetal2 in either GDS, which also keeps the kit's TM2.bR spacing). The strict
+antenna deck failed on one gate input (a ratio of 239.9 against 220) and is open. CI (``make ci``) runs the lock,
+design, bench, coverage and mutant checks of both levels on every landing, and its logs are not kept with these runs.
+Two demands do not apply. No SBY or EQY proof is run (the port proof uses ABC), and the constraints set no clock-path
+slew limit.
 
 Design review cases
 -------------------
@@ -209,17 +207,17 @@ Case Covered by                                                 Last result and 
                                                                 values, so that the two streams can be compared.
 2    ``workload``, bound on every frame                         Pass, largest 13
 3    ``corner``, double tags with gaps before beat 1            Pass
-4    floorplan check in CI, ``make strip-check``                Channels 39.36 um. Utilization 59.7% (clean checkout),
-                                                                60.6% and open (slice-26, top-12)
+4    floorplan check in CI, ``make strip-check``                Channels 39.04 to 39.52 um, utilization 54.0%
+                                                                (slice-33, top-22)
 5    ``apb``, 60 clock phases                                   Pass, seen 5 to 7 and 7 to 8 cycles. The bench accepts
                                                                 4 to 7 and 6 to 10, and 4 more after a core-domain
                                                                 access, which is looser than the table.
 6    ``reset_core``, ``reset_apb``, ``reset_both``              Pass
-7    scan shift, reset-pipeline registers at 0 and 1            Pass (final netlists of slice-27 and top-11)
+7    scan shift, reset-pipeline registers at 0 and 1            Pass (final netlists of slice-33 and top-22)
 8    ``corner``, 1 to 20 bytes, POP 2 and SWAP 2 on 0 to 2 tags Pass
 9    ``corner``, errored frames                                 Pass
 10   ``reset_core``, four-state simulation                      Pass
-11   top global route                                           No overflow (top-11 to top-13)
+11   top global route                                           No overflow (top-22)
 12   ``latency``, POP 1 and POP 2                               Pass, bound only
 13   ``reset_core``, tail kept offered                          Pass, 11 tails
 14   ``reset_apb``, each cycle of a write                       Pass
@@ -282,4 +280,3 @@ Not checked
 - That ``bm_ready`` does not depend on ``bm_valid`` in the same cycle (it comes from a register by construction).
 - Counter wrap at 32 bits.
 - Scan capture. The scan simulation covers shift only.
-- Anything on slice-29 at the top level. No top has been built on it.

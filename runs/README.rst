@@ -50,6 +50,9 @@ Record                                 Decision
                                        outline; the strict antenna deck passes at the top
 ``cells-01-growth.rst``               where the cells between synthesis and the routed strip
                                        come from, by class and stage; candidates for removal
+``top-11-metal5-clock-split.rst``     Metal5 estimated as extracted at the top, the last
+                                       repair's extraction factors, long last-level clock nets
+                                       buffered, no cells in the gaps between the bank columns
 =====================================  =====================================================
 
 Runs marked stand-in used a throwaway netlist with the real ports and macros, built outside the
@@ -60,9 +63,9 @@ setup and hold figures of slice-23, slice-24 and top-10 are ``signoff run``'s ow
 are the flow's reports in its implementation constraints, where scan enable is left free.
 
 ``ete_top_6_final.png`` and ``ete_slice_6_final.png`` show the routed top and slice of the clean checkout at the
-freeze outline (runs top-19 and slice-31). ``ete_top_3_place.png`` shows the placed top: the membership banks in two columns at the west, with the
+freeze outline (runs top-22 and slice-33). ``ete_top_3_place.png`` shows the placed top of run top-22: the membership banks in two columns at the west, the gaps between the columns free of cells beside the banks, with the
 APB slave, registers and counters in the band between the pairs, the spine along the north edge and the
-four slice abstracts under it. ``ete_slice_3_place.png`` shows the placed slice: the translation macros
+four slice abstracts under it. ``ete_slice_3_place.png`` shows the placed slice of run slice-33: the translation macros
 standing side by side at the west under the parser band, their pins facing the channel between them, and
 the logic filling the rest of the column. Macros are
 blue, registers orange, buffers green and other logic grey; ``make slice-picture PICTURE_STAGE=...``

@@ -54,3 +54,13 @@ top-17,ete_top,rtl 21349dd,5_1_grt (failed),,,,21,,,,top-09-freeze-outline.rst
 top-18,ete_top,rtl 21349dd,5_1_grt,-0.300,-0.3,-0.300,0,,,,top-09-freeze-outline.rst
 slice-31,ete_slice,rtl ee63745,6_final (eco; clean checkout),0.130,0.0,0.036,0,0,547551,22400,top-10-clean-freeze.rst
 top-19,ete_top,rtl 21349dd,6_final (eco; clean checkout),-0.280,-0.3,0.008,0,0,489940,25246,top-10-clean-freeze.rst
+top-20,ete_top,rtl 21349dd,5_1_grt,-0.174,-5.3,,0,,,,top-11-metal5-clock-split.rst
+top-20,ete_top,rtl 21349dd,6_final (eco; slice-31's views),0.388,0.0,0.034,0,,,,top-11-metal5-clock-split.rst
+slice-32,ete_slice,rtl ee63745,5_1_grt,-0.149,-0.1,0.032,0,,,,top-11-metal5-clock-split.rst
+slice-32,ete_slice,rtl ee63745,6_final (eco; clean checkout),-0.047,-0.0,0.028,0,,,,top-11-metal5-clock-split.rst
+top-21,ete_top,rtl 21349dd,5_1_grt,0.146,0.0,,0,,,,top-11-metal5-clock-split.rst
+top-21,ete_top,rtl 21349dd,6_final (eco; slice-31's views),0.189,0.0,0.046,0,,,,top-11-metal5-clock-split.rst
+slice-33,ete_slice,rtl ee63745,5_1_grt,0.155,0.0,0.018,0,,,,top-11-metal5-clock-split.rst
+slice-33,ete_slice,rtl ee63745,6_final (eco; clean checkout),0.037,0.0,0.024,0,0,547460,22395,top-11-metal5-clock-split.rst
+top-22,ete_top,rtl 21349dd,5_1_grt,0.174,0.0,,0,,,,top-11-metal5-clock-split.rst
+top-22,ete_top,rtl 21349dd,6_final (eco; clean checkout),0.438,0.0,0.029,0,0,498330,25500,top-11-metal5-clock-split.rst

@@ -8,17 +8,16 @@ tag stack at line rate while the frame streams from the buffer manager (north) t
 hardened once and placed four times; the design holds 16 SRAM macros. The same RTL is synthesized on sky130 as the
 reference.
 
-![Routed top level at the outline of RTL freeze: membership banks at the west, the spine along the north edge, four slices (run top-19)](runs/ete_top_6_final.png)
+![Routed top level at the outline of RTL freeze: membership banks at the west, the spine along the north edge, four slices (run top-22)](runs/ete_top_6_final.png)
 
-**The design is not signed off.** The slice is: at the outline of RTL freeze, `signoff run` gives SIGNOFF PASS for
-`ete_slice` with all 28 of its checks, on the clean checkout's build (run slice-31, `signoff run --record` at commit
-3e00792) and on run slice-30. The top is not: on the same build it ends SIGNOFF OPEN with 26 checks passed and slack, clocks, electrical and goals open (run top-19, `runs/top-19-signoff.txt`). `make signoff` ran from a clean checkout: the slice was built at commit fa09ab4 from an
-empty build folder, and the top, whose flow changed after it, at commit df6e5bb in the same folder, where make kept
-the slice since none of its inputs had changed (runs slice-31 and top-19). The top passes DRC, LVS, IR drop,
-antennas, macros, crossings, equivalence and the function checks, and misses setup by 0.280 ns on one path, clock
-slew at the typical corner on 30 pins of the bank arbiter, and three electrical limits. Every open item is in
-`signoff/pending` and below. Figures come from the runs that the tables name (`runs/runs.csv`); the records in
-`runs/` give the commits.
+**The design is not signed off.** `make signoff` ran from a clean checkout of commit fa7309d with an empty build
+folder (runs slice-33 and top-22). The slice is signed off: `signoff run` gives SIGNOFF PASS for `ete_slice` with all
+29 of its checks. The top is not: it passes setup (+0.438 ns), hold (+0.029 ns), every electrical limit, DRC, LVS, IR
+drop, antennas, macros, crossings, equivalence and the function checks, and misses clock slew at the typical corner on
+7 register clock pins under membership bank 6 (420 ps against 150 ps). Its `goals` check cannot pass as locked: the
+aspect-ratio goal names a figure (`width_um`) that sign-off does not measure. The strict antenna deck, one of our own
+checks, finds one gate input over its ratio. Every open item is in `signoff/pending` and below. Figures come from the
+runs that the tables name (`runs/runs.csv`); the records in `runs/` give the commits.
 
 **RTL freeze.** The RTL is frozen at commit 21349dd, with the slice's RTL at ee63745. Any later change to `rtl/`
 needs a reason from a report, a review or a failing test. The layouts use the outline that the specification derives
@@ -28,24 +27,25 @@ at RTL freeze (Floorplan, Die outline at RTL freeze): 6497 um by 1480 um, with s
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at the slow corner (1.08 V, 125 C), 5% OCV, 260 ps uncertainty | 8.695 ns (115 MHz) | slice: +0.130 ns; top: -0.280 ns on 1 endpoint | slice-30, top-19 |
-| Hold at the fast corner, 50 ps uncertainty | no negative slack | slice: +0.036 ns; top: +0.008 ns | slice-30, top-19 |
-| APB clock, asynchronous to the core | 20 ns (50 MHz) | met; every crossing passes | top-19 |
+| Core clock at the slow corner (1.08 V, 125 C), 5% OCV, 260 ps uncertainty | 8.695 ns (115 MHz) | slice: +0.037 ns; top: +0.438 ns | slice-33, top-22 |
+| Hold at the fast corner, 50 ps uncertainty | no negative slack | slice: +0.024 ns; top: +0.029 ns | slice-33, top-22 |
+| APB clock, asynchronous to the core | 20 ns (50 MHz) | met; every crossing passes | top-22 |
 | Sustained rate per slice, 60-byte frames with PUSH 2 | at least 23 Mpps | 23.0 Mpps | bench `workload` |
 | First beat in to first beat out, no bank contention | at most 14 cycles | 14 | bench `latency` |
-| Outline | strip of about 4.5:1; 9.40 to 9.85 mm2 | 6497 um by 1480 um (4.39:1), 9.616 mm2 | top-19 |
-| Utilization of the strip | 53% | 53.9% of the 9.425 mm2 core | strip check, slice-31 and top-19 |
-| Channels between slices | at most 40 um | 39.04 to 39.52 um (slices on the site grid) | strip check, top-19 |
-| Layers | Metal1 to TopMetal1, no TopMetal2 | no TopMetal2 or TopVia2 in either GDS | strip check |
-| Static IR drop per rail | 3% (1.5% per level) | slice: 0.12% VDD, 0.08% VSS; top: 1.33% VDD, 1.14% VSS, fed only at the assumed TopMetal2 crossings | slice-30, top-19 |
-| Clock slew at the typical corner | 150 ps | slice: 122 ps; top: 583 ps on 30 pins | slice-30, top-19 |
-| Cells per slice (estimate) | about 17,000 | 22,400 placed | slice-30 |
-| All placed cells (estimate) | about 82,000 | 114,846 placed (25,246 in the top, 4 x 22,400) | strip check, top-19 |
-| Port check 1: sky130 netlist equivalent to IHP's | proved | proved at both levels | `make port-equiv`, clean checkout |
-| Port check 2: same output streams and cycles | identical | identical | `make port-sim`, clean checkout |
-| Antennas across the slices' edge (the kit's deck made stricter) | no ratio over 220 | none over 220; one at 201.2 | `make antenna-strict`, top-19 |
-| Flat timing across the levels | no negative slack | func slow setup -0.280 ns on 1 endpoint inside the top; hold met at both corners | flat timing, slice-31 and top-19 |
-| Sign-off (`signoff run`) | SIGNOFF PASS at both levels | slice: SIGNOFF PASS (28 checks); top: SIGNOFF OPEN (26 passed; slack, clocks, electrical, goals open) | slice-31, top-19 |
+| Outline | strip of about 4.5:1; 9.40 to 9.85 mm2 | 6497 um by 1480 um (4.39:1), 9.616 mm2 | top-22 |
+| Utilization of the strip | 53% | 54.0% of the 9.425 mm2 core | strip check, slice-33 and top-22 |
+| Channels between slices | at most 40 um | 39.04 to 39.52 um (slices on the site grid) | strip check, top-22 |
+| Layers | Metal1 to TopMetal1, no TopMetal2 | no TopMetal2 or TopVia2 in either GDS | strip check, slice-33 and top-22 |
+| Static IR drop per rail | 3% (1.5% per level) | slice: 0.12% VDD, 0.08% VSS; top: 1.33% VDD, 1.14% VSS, fed only at the assumed TopMetal2 crossings | slice-33, top-22 |
+| Clock slew at the typical corner | 150 ps | slice: 113 ps; top: 420 ps on 7 pins | slice-33, top-22 |
+| Electrical limits (slew, capacitance, fanout) | Liberty's and the SDC's | met at both levels | slice-33, top-22 |
+| Cells per slice (estimate) | about 17,000 | 22,395 placed | slice-33 |
+| All placed cells (estimate) | about 82,000 | 115,080 placed (25,500 in the top, 4 x 22,395) | strip check, top-22 |
+| Port check 1: sky130 netlist equivalent to IHP's | proved | proved at both levels; 8,488 register clocks alike | `make port-equiv`, clean checkout |
+| Port check 2: same output streams and cycles | identical | identical: 1,852 `bm` and 2,315 `mac` beats per slice, the last in cycle 3,646 | `make port-sim`, clean checkout |
+| Antennas across the slices' edge (the kit's deck made stricter) | no ratio over 220 | one at 239.9 (a buffer inside the top that only a slice output drives); one at 219.4 | `make antenna-strict`, top-22 |
+| Flat timing across the levels | no negative slack | met in both modes at both corners; worst setup +0.037 ns (inside a slice), worst hold +0.024 ns | flat timing, slice-33 and top-22 |
+| Sign-off (`signoff run`) | SIGNOFF PASS at both levels | slice: SIGNOFF PASS (29 checks); top: SIGNOFF_TOP | slice-33, top-22 |
 
 `OUT_FIFO_DEPTH` is 2, the value of the accepted range 2 to 8 that comes nearest the cell estimate. The cell counts
 stay above the estimates, and `runs/cells-01-growth.rst` says why: synthesis gives 81,851 cells, and the design-rule
@@ -54,28 +54,31 @@ the logic itself never grows. The slice has 4,983 registers against the 4,400 pl
 
 ## What is open
 
-- Top setup: -0.280 ns on one path in the west block, from `u_regs.table_addr[11]` through a fanout tree of
-  `buf_1` and `buf_2` cells that drive up to 349 fF at 1.1 ns of slew (top-19). The last repair may only resize
-  within a footprint, and the tree was built at placement.
-- Top clock slew at the typical corner: 583 ps against 150 ps on 30 register clock pins of the bank arbiter
-  (top-19). The spine's 731 ps of top-13 is gone with the tree builder's 100 um clusters.
-- Top electrical limits: 393 fF and 334 fF on two register outputs (limit 300 fF) and one pin at 2.508 ns of slew
-  against 2.507 ns (top-19).
+- Top clock slew at the typical corner: 7 register clock pins of the spine's request clock sit under membership bank 6,
+  on two leaf nets whose buffers the tree builder put in the channel above the bank, so their wires go round it
+  (`u_spine.cfg_wdata[7]` 420 ps, `cfg_wdata[0]` 419 ps, five at 172 to 180 ps, against 150 ps; top-22). Placement
+  estimates do not see the detour. The fix is written and on trial (`runs/top-11-metal5-clock-split.rst`): loads that a
+  macro separates from their driver get a buffer on their own side, and leaf buffers move to their registers. Top-19
+  had 583 ps on 30 pins and top-21 203 ps on 5, each on a net round a bank.
 - Goals: the locked aspect-ratio goal reads `width_um / height_um`, which sign-off does not measure (it measures
   `die_width_um` and `die_height_um`), so the goal errors. The die is 4.39:1, inside 4.2 to 4.8. The limit's formula
-  needs the `die_` prefix; it stays in `signoff/pending`.
-- The clean checkout's `make signoff` printed MAKE SIGNOFF FAIL (`runs/top-19-make-signoff.txt`). Besides the top's
-  open items, three failures were the project's own and were mended afterwards on the same build with nothing
-  rebuilt: both levels' records of figures still held the old outline's (the slice then failed only `record`, and
-  the top's `levels` failed on the slice's verdict), and the strict antenna check wrote no report because of a
-  relative path. `runs/top-10-clean-freeze.rst` gives the runs that followed.
-- Clock dummy loads (1,957 cells over the strip) and over-sized repair serve no function and are not yet removed
+  needs the `die_` prefix; it stays in `signoff/pending`, and with it the top cannot reach SIGNOFF PASS.
+- Strict antenna deck at the top: `wire8569`, a buffer that the repair at global route put on a net that only
+  `u_slice2`'s output drives, has no diode, since the diodes beside the slices' loads were placed before it and the
+  last repair's pass over them stops once any is in. Its input reads a ratio of 239.9 on Metal4 (220 may stand).
+- The clean checkout's `make signoff` printed MAKE SIGNOFF FAIL (`runs/top-22-make-signoff.txt`). Its `signoff-top` item
+  failed besides the open items because `signoff/pending` still listed slack and electrical, which now pass, and the
+  record of figures held top-19's; both were brought up to date and sign-off ran again on the same build with nothing
+  rebuilt (`runs/top-22-signoff.txt`).
+- The slice's setup margin is +0.037 ns (slice-31 had +0.130 ns): the last repair now extracts the fast corner at the
+  right factor and put in fewer hold buffers, and the routed result moved. Hold is +0.024 ns.
+- Clock dummy loads (about 1,950 cells over the strip) and over-sized repair serve no function and are not yet removed
   (`runs/cells-01-growth.rst`).
 - Not run: the kit's extra DRC rules and density rules at the top (`extra_rules = false`, as a release of over
   10,000 cells runs it).
 - The slices' pitch of 1187.84 um is not a whole number of 0.48 um sites, so slices 1 and 2 sit 0.16 um and
   0.32 um off the straps' phase; their straps still overlap the top's (specification, Die outline at RTL freeze).
-- Release 1.0 has not been made: it needs SIGNOFF PASS at both levels.
+- Release 1.0 has not been made: it needs SIGNOFF PASS at both levels, which the top's locked goal alone prevents.
 
 ## Repository
 
