@@ -177,9 +177,9 @@ Chains       Clock        Registers                    Length (runs slice-33 and
 ============ ============ ============================ ===================================
 
 A chain never mixes the two clocks and never ends on the first stage of a synchronizer. The lengths are those of the
-stitching reports, and they are the same as in runs slice-27 and top-11. Our scan shift simulation passed chains 0 to
-3 at these lengths on the slice's final netlist of run slice-31. On the whole block it last passed on the final
-netlists of runs slice-27 and top-11, and its run on the netlists of top-19 has not completed.
+stitching reports, and they are the same as in runs slice-27 and top-11. Our scan shift simulation passed every chain
+at these lengths on the final netlists of runs slice-33 and top-22, with 1,014 reset pins inactive in all 1,406 shift
+cycles.
 
 Shift is constrained by the ``shift`` mode (``sdc/ete_top_shift.sdc``, and ``ete_top_shift.sdc`` among the views). Both
 clocks run at 50 ns (20 MHz) and stay asynchronous with the functional mode's crossing bounds, ``scan_en`` and
@@ -229,21 +229,17 @@ shift typical 3.195 ``core_rst_n``    36.669 ``scan_out[9]``  as func           
 shift fast    3.490 ``core_rst_n``    37.520 ``scan_out[15]`` as func                  as func
 ===== ======= ======================= ======================= ======================== =========================
 
-Slacks are in ns. Inside the block, the same run missed setup by 0.280 ns at the slow corner on one endpoint of the
-west block (``u_regs.table_addr[11]`` to ``u_regs.g_data_byte[3].value[6]``), which is a sign-off item and not a port
-path. Hold was met at every corner.
+Slacks are in ns. Inside the block the same run met setup (+0.438 ns at the slow corner) and hold (+0.029 ns at the
+fast corner), and our flat timing across both levels met both in both modes.
 
 Sign-off (``signoff run``) judged each level with its own configuration: the testbench on RTL and netlists, coverage
 and mutants, equivalence, clock-domain crossings, setup and hold in both modes at the three corners with extracted
 parasitics and 5% OCV, port budgets and port skew, slew, capacitance and fanout, placement, routing, antennas, the
-power grid, static IR drop, DRC and LVS. Run slice-30 ended SIGNOFF PASS with 28 checks passed, and the clean
-checkout's slice, run slice-31, gave the same figures. Run top-19 was not signed off. It is open on slack (-0.280 ns
-on 1 endpoint), on clock slew (583 ps at the typical corner on 30 clock pins of the bank arbiter, against 150 ps) and on
-electrical limits (2 pins over 300 fF and 1 over its slew limit at the slow corner). Its goals check ended in an error,
-because the aspect-ratio goal names figures that sign-off does not measure. The top's DRC, LVS, IR drop, antenna, macro
-and crossing checks passed. Its levels and record checks also failed, because the record of that checkout still held
-the figures of the earlier outline, so slice-31 failed on its record alone. ``signoff/pending`` lists what is still
-open. These were left out:
+power grid, static IR drop, DRC and LVS. The clean checkout's slice, run slice-33, ended SIGNOFF PASS with 29 checks
+passed. Run top-22 was not signed off. It is open on clock slew (420 ps at the typical corner on 7 register clock pins
+of the spine under membership bank 6, against 150 ps), and its goals check ends in an error, because the aspect-ratio
+goal names a figure that sign-off does not measure. Its slack, electrical, DRC, LVS, IR drop, antenna, macro, crossing
+and levels checks passed. ``signoff/pending`` lists what is still open. These were left out:
 
 - The kit's extra DRC rules at the top. Its configuration sets ``extra_rules = false`` under ``[decks]``, as for a
   release of over 10,000 cells, because the merged strip gave no result in about 100 minutes with them. The slice ran
@@ -251,8 +247,8 @@ open. These were left out:
 - Density rules, at both levels.
 - DRC and LVS inside the slices at the top, which the slice's own run covers, and inside the SRAM macros.
 - Antenna ratios of the slices' inputs at the top, since the slice abstract that sign-off reads has no antenna
-  values. ``make signoff`` also runs a strict copy of the kit's antenna deck on the top's merged GDS. On run top-19
-  the deck wrote no report, so it gave no result, and ``signoff/pending`` keeps its last result, from run top-11.
+  values. ``make signoff`` also runs a strict copy of the kit's antenna deck on the top's merged GDS. On run top-22
+  it found one gate input over a ratio of 220 (239.9, a buffer that only a slice's output drives), which stays open.
 - Flat timing at the top. Sign-off timed the top on the slice's Liberty models, and our flat timing check across both
   levels is separate.
 - IR drop beyond the static case, fed as described under Power.

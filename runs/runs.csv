@@ -64,3 +64,4 @@ slice-33,ete_slice,rtl ee63745,5_1_grt,0.155,0.0,0.018,0,,,,top-11-metal5-clock-
 slice-33,ete_slice,rtl ee63745,6_final (eco; clean checkout),0.037,0.0,0.024,0,0,547460,22395,top-11-metal5-clock-split.rst
 top-22,ete_top,rtl 21349dd,5_1_grt,0.174,0.0,,0,,,,top-11-metal5-clock-split.rst
 top-22,ete_top,rtl 21349dd,6_final (eco; clean checkout),0.438,0.0,0.029,0,0,498330,25500,top-11-metal5-clock-split.rst
+top-23,ete_top,rtl 21349dd,6_final (eco; slice-31's views; trial),0.278,0.0,-0.087,0,,,,top-11-metal5-clock-split.rst

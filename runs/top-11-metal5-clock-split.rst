@@ -194,5 +194,13 @@ views:
   later repairs need, and it runs again after the last repair's own changes (``ECO_POST_REPAIR_TCL``). On top-22's
   routed database it added 37 diodes, ``wire8569``'s among them, and a second pass added none.
 
-Run top-23 took the first two without the macro test, and its last repair ran with footprint changes without a fault
-(+0.278 ns setup and +0.015 ns hold after routing, on its own extraction). Run top-24 takes all three.
+Run top-23 took the first two without the macro test (29 leaf buffers moved, 36 split buffers), and its last repair
+ran with footprint changes without a fault (+0.278 ns setup and +0.015 ns hold after routing, on its own extraction).
+Sign-off's slack, clocks and electrical groups then passed clock slew (no pin over 150 ps at the typical corner) and
+every electrical limit, with setup at +0.278 ns, but missed hold at the fast corner by 0.087 ns on 115 frame inputs
+into the slices (``bm3_valid`` to ``u_slice3/bm_valid``) and by 0.005 ns at the typical corner. Those budgets count
+from a register at the mean clock arrival of the top's registers. The last repair met hold at +0.015 ns on the SDC
+that the route stage wrote, whose reference register was picked then, while sign-off picks it on the final layout;
+the moved leaf buffers spread the top's arrivals (our reading, not yet checked path by path). The hold margin of the
+frame inputs is the next item. Its last stage also stopped on an edit of the repair script in its working folder
+after it had written its database; the final stage was run again on that database. Run top-24 takes all three fixes.

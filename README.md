@@ -58,8 +58,13 @@ the logic itself never grows. The slice has 4,983 registers against the 4,400 pl
   on two leaf nets whose buffers the tree builder put in the channel above the bank, so their wires go round it
   (`u_spine.cfg_wdata[7]` 420 ps, `cfg_wdata[0]` 419 ps, five at 172 to 180 ps, against 150 ps; top-22). Placement
   estimates do not see the detour. The fix is written and on trial (`runs/top-11-metal5-clock-split.rst`): loads that a
-  macro separates from their driver get a buffer on their own side, and leaf buffers move to their registers. Top-19
-  had 583 ps on 30 pins and top-21 203 ps on 5, each on a net round a bank.
+  macro separates from their driver get a buffer on their own side, and leaf buffers move to their registers; trial
+  run top-23 with the second alone had no clock pin over 150 ps. Top-19 had 583 ps on 30 pins and top-21 203 ps on 5,
+  each on a net round a bank.
+- Hold at the slices' frame inputs is thin: +0.025 ns at the fast corner from `bm1_data[4]` in top-22. On trial run
+  top-23, which fixed the clock slew by moving leaf buffers to their registers, 115 frame inputs missed hold by up to
+  0.087 ns at the fast corner, since their budgets count from the mean clock arrival of the top's registers, which the
+  moved buffers changed (`runs/top-11-metal5-clock-split.rst`).
 - Goals: the locked aspect-ratio goal reads `width_um / height_um`, which sign-off does not measure (it measures
   `die_width_um` and `die_height_um`), so the goal errors. The die is 4.39:1, inside 4.2 to 4.8. The limit's formula
   needs the `die_` prefix; it stays in `signoff/pending`, and with it the top cannot reach SIGNOFF PASS.
@@ -71,7 +76,7 @@ the logic itself never grows. The slice has 4,983 registers against the 4,400 pl
   record of figures held top-19's; both were brought up to date and sign-off ran again on the same build with nothing
   rebuilt (`runs/top-22-signoff.txt`).
 - The slice's setup margin is +0.037 ns (slice-31 had +0.130 ns): the last repair now extracts the fast corner at the
-  right factor and put in fewer hold buffers, and the routed result moved. Hold is +0.024 ns.
+  right factor and changed 50 cells where it changed 56, and the routed result moved. Hold is +0.024 ns.
 - Clock dummy loads (about 1,950 cells over the strip) and over-sized repair serve no function and are not yet removed
   (`runs/cells-01-growth.rst`).
 - Not run: the kit's extra DRC rules and density rules at the top (`extra_rules = false`, as a release of over
@@ -79,6 +84,20 @@ the logic itself never grows. The slice has 4,983 registers against the 4,400 pl
 - The slices' pitch of 1187.84 um is not a whole number of 0.48 um sites, so slices 1 and 2 sit 0.16 um and
   0.32 um off the straps' phase; their straps still overlap the top's (specification, Die outline at RTL freeze).
 - Release 1.0 has not been made: it needs SIGNOFF PASS at both levels, which the top's locked goal alone prevents.
+
+## Release
+
+Release 1.0 has not been made, since the top is not signed off. What a release holds is in place and built by `make`
+from this repository:
+
+- the hand-off views of both levels, which `make views` (and `make signoff`) writes from the final databases into
+  `build/views/`: routed GDS with the macros merged in, LEF abstract with antenna values on every signal pin, Liberty
+  at the slow, typical and fast corners (each written in a session of its own), Verilog with and without supplies,
+  SPEF at each corner, and SDC of the `func` and `shift` modes standing alone; none of them is committed;
+- the integration notes (`doc/integration.rst`: outline and pins, power and the assumed TopMetal2 grid, clocks and
+  resets, scan, port budgets and what sign-off left out) and the verification record (`doc/verification.rst`), both
+  brought to the clean checkout at fa7309d (runs slice-33 and top-22);
+- the known open items, listed above and in `signoff/pending`.
 
 ## Repository
 
