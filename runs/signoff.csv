@@ -3,32 +3,32 @@ ete_slice,bench_latency_cycles,14
 ete_slice,bench_slice_mpps,23.002
 ete_slice,bench_workload_from_ns,12458
 ete_slice,bench_workload_to_ns,31458.8
-ete_slice,cell_area_um2,547551
+ete_slice,cell_area_um2,547459
 ete_slice,core_area_um2,1.4625e+06
 ete_slice,die_area_um2,1.51599e+06
 ete_slice,excepted_endpoints,0
 ete_slice,exceptions,4
-ete_slice,hold_slack_ns,0.035714
+ete_slice,hold_slack_ns,0.024411
 ete_slice,period_ns,8.695
-ete_slice,power_mw,23.9976
-ete_slice,setup_slack_ns,0.130354
+ete_slice,power_mw,23.995
+ete_slice,setup_slack_ns,0.037018
 ete_slice,synth_cells,15988
 ete_slice,timed_endpoints,21737
-ete_slice,wire_length_um,2.08953e+06
+ete_slice,wire_length_um,2.08966e+06
 ete_top,bench_latency_cycles,14
 ete_top,bench_slice_mpps,23.002
 ete_top,bench_workload_from_ns,12458
 ete_top,bench_workload_to_ns,31458.8
-ete_top,cell_area_um2,489944
+ete_top,cell_area_um2,498329
 ete_top,core_area_um2,9.42545e+06
 ete_top,die_area_um2,9.61556e+06
-ete_top,excepted_endpoints,356
+ete_top,excepted_endpoints,352
 ete_top,exceptions,10
-ete_top,hold_slack_ns,0.007583
+ete_top,hold_slack_ns,0.028715
 ete_top,max_delays_ns,12.695
 ete_top,period_ns,8.695
-ete_top,power_mw,113.693
-ete_top,setup_slack_ns,-0.280352
+ete_top,power_mw,114.654
+ete_top,setup_slack_ns,0.43836
 ete_top,synth_cells,17899
-ete_top,timed_endpoints,21892
-ete_top,wire_length_um,3.30062e+06
+ete_top,timed_endpoints,21890
+ete_top,wire_length_um,3.29436e+06

@@ -165,11 +165,14 @@ Clock slew, typical             113 ps                  420 ps on 7 pins
 Electrical                      met                     met
 IR drop VDD / VSS               0.12% / 0.08%           1.33% / 1.14%
 Placed cells                    22,395                  25,500
-Sign-off                        SIGNOFF PASS, 29 checks see below
+Sign-off                        SIGNOFF PASS, 29 checks SIGNOFF OPEN, 28 passed
 ==============================  ======================  ======================
 
-The top's sign-off failed slack and electrical only on their pending rows, which no longer had anything to hold, and
-record on the figures of top-19; clocks and goals were open. The 7 clock pins over 150 ps are the spine's request-clock
+In ``make signoff`` the top's sign-off failed slack and electrical only on their pending rows, which no longer had
+anything to hold, and record on the figures of top-19; clocks and goals were open. With ``signoff/pending`` brought up
+to date, ``signoff run --record`` ran again at both levels on the same build at commit 0f8f768, with nothing rebuilt:
+the slice gave SIGNOFF PASS (28 checks, record not compared as it was written), and the top SIGNOFF OPEN with 28 checks
+passed and clocks and goals open (``top-22-signoff.txt``). The 7 clock pins over 150 ps are the spine's request-clock
 registers under bank 6 again: ``clkbuf_4_1__f_u_spine.request_clk`` (5 pins at 172 to 180 ps) and
 ``clkbuf_4_4__f_u_spine.request_clk``, which drives three registers in the channel beside it and two under the bank,
 260 um away, at 419 and 420 ps. Our own checks: flat timing passed in both modes at both corners for the first time

@@ -45,7 +45,7 @@ at RTL freeze (Floorplan, Die outline at RTL freeze): 6497 um by 1480 um, with s
 | Port check 2: same output streams and cycles | identical | identical: 1,852 `bm` and 2,315 `mac` beats per slice, the last in cycle 3,646 | `make port-sim`, clean checkout |
 | Antennas across the slices' edge (the kit's deck made stricter) | no ratio over 220 | one at 239.9 (a buffer inside the top that only a slice output drives); one at 219.4 | `make antenna-strict`, top-22 |
 | Flat timing across the levels | no negative slack | met in both modes at both corners; worst setup +0.037 ns (inside a slice), worst hold +0.024 ns | flat timing, slice-33 and top-22 |
-| Sign-off (`signoff run`) | SIGNOFF PASS at both levels | slice: SIGNOFF PASS (29 checks); top: SIGNOFF_TOP | slice-33, top-22 |
+| Sign-off (`signoff run`) | SIGNOFF PASS at both levels | slice: SIGNOFF PASS (29 checks; 28 in the run that recorded its figures); top: SIGNOFF OPEN (28 passed; clocks and goals open) | slice-33, top-22 |
 
 `OUT_FIFO_DEPTH` is 2, the value of the accepted range 2 to 8 that comes nearest the cell estimate. The cell counts
 stay above the estimates, and `runs/cells-01-growth.rst` says why: synthesis gives 81,851 cells, and the design-rule
