@@ -41,16 +41,16 @@ Record                                 Decision
                                        margins at the SRAM pins, long clock wires buffered
 ``top-08-spine-margins.rst``           repair margins at the top's placement, buffering at
                                        its global route, and the last repair
-``slice-10-freeze-outline.rst``       the slice at the outline of RTL freeze, 58% used,
+``slice-10-freeze-outline.rst``        the slice at the outline of RTL freeze, 58% used,
                                        meets slack, clocks and electrical in sign-off
-``top-09-freeze-outline.rst``         the top at the freeze outline: clock wires estimated as
+``top-09-freeze-outline.rst``          the top at the freeze outline: clock wires estimated as
                                        routed, 800 um trunk stages, diodes across the slices'
                                        edge, Metal3 capacity at global route
-``top-10-clean-freeze.rst``           ``make signoff`` from a clean checkout at the freeze
+``top-10-clean-freeze.rst``            ``make signoff`` from a clean checkout at the freeze
                                        outline; the strict antenna deck passes at the top
-``cells-01-growth.rst``               where the cells between synthesis and the routed strip
+``cells-01-growth.rst``                where the cells between synthesis and the routed strip
                                        come from, by class and stage; candidates for removal
-``top-11-metal5-clock-split.rst``     Metal5 estimated as extracted at the top, the last
+``top-11-metal5-clock-split.rst``      Metal5 estimated as extracted at the top, the last
                                        repair's extraction factors, long last-level clock nets
                                        buffered, no cells in the gaps between the bank columns
 =====================================  =====================================================
@@ -62,7 +62,7 @@ Rows from slice-18 on read sign-off's capacitance factors where they name the st
 setup and hold figures of slice-23, slice-24 and top-10 are ``signoff run``'s own. Rows 5_1_grt and 4_cts
 are the flow's reports in its implementation constraints, where scan enable is left free.
 
-``ete_top_6_final.png`` and ``ete_slice_6_final.png`` show the routed top and slice of the clean checkout at the
+``ete_top_6_final.png``                and ``ete_slice_6_final.png`` show the routed top and slice of the clean checkout at the
 freeze outline (runs top-22 and slice-33). ``ete_top_3_place.png`` shows the placed top of run top-22: the membership banks in two columns at the west, the gaps between the columns free of cells beside the banks, with the
 APB slave, registers and counters in the band between the pairs, the spine along the north edge and the
 four slice abstracts under it. ``ete_slice_3_place.png`` shows the placed slice of run slice-33: the translation macros

@@ -165,7 +165,7 @@ Clock slew, typical             113 ps                  420 ps on 7 pins
 Electrical                      met                     met
 IR drop VDD / VSS               0.12% / 0.08%           1.33% / 1.14%
 Placed cells                    22,395                  25,500
-Sign-off                        SIGNOFF PASS, 29 checks SIGNOFF OPEN, 28 passed
+Sign-off                        PASS, 29 checks         OPEN, 28 passed
 ==============================  ======================  ======================
 
 In ``make signoff`` the top's sign-off failed slack and electrical only on their pending rows, which no longer had
