@@ -57,7 +57,7 @@ the logic itself never grows. The slice has 4,983 registers against the 4,400 pl
 - Top clock slew at the typical corner: 7 register clock pins of the spine's request clock sit under membership bank 6,
   on two leaf nets whose buffers the tree builder put in the channel above the bank, so their wires go round it
   (`u_spine.cfg_wdata[7]` 420 ps, `cfg_wdata[0]` 419 ps, five at 172 to 180 ps, against 150 ps; top-22). Placement
-  estimates do not see the detour. The fix is written and on trial (`runs/top-11-metal5-clock-split.rst`): loads that a
+  estimates do not see the detour. The fix is written and on trial on the branch `next` (`runs/top-11-metal5-clock-split.rst`): loads that a
   macro separates from their driver get a buffer on their own side, and leaf buffers move to their registers; trial
   run top-23 with the second alone had no clock pin over 150 ps. Top-19 had 583 ps on 30 pins and top-21 203 ps on 5,
   each on a net round a bank.
@@ -73,8 +73,9 @@ the logic itself never grows. The slice has 4,983 registers against the 4,400 pl
   last repair's pass over them stops once any is in. Its input reads a ratio of 239.9 on Metal4 (220 may stand).
 - The clean checkout's `make signoff` printed MAKE SIGNOFF FAIL (`runs/top-22-make-signoff.txt`). Its `signoff-top` item
   failed besides the open items because `signoff/pending` still listed slack and electrical, which now pass, and the
-  record of figures held top-19's; both were brought up to date and sign-off ran again on the same build with nothing
-  rebuilt (`runs/top-22-signoff.txt`).
+  record of figures held top-19's; both were brought up to date and `signoff run --record` ran again at both levels on
+  the same build at commit 0f8f768 with nothing rebuilt (`runs/top-22-signoff.txt`). Its `antenna-strict` item failed
+  as above.
 - The slice's setup margin is +0.037 ns (slice-31 had +0.130 ns): the last repair now extracts the fast corner at the
   right factor and changed 50 cells where it changed 56, and the routed result moved. Hold is +0.024 ns.
 - Clock dummy loads (about 1,950 cells over the strip) and over-sized repair serve no function and are not yet removed
@@ -83,7 +84,8 @@ the logic itself never grows. The slice has 4,983 registers against the 4,400 pl
   10,000 cells runs it).
 - The slices' pitch of 1187.84 um is not a whole number of 0.48 um sites, so slices 1 and 2 sit 0.16 um and
   0.32 um off the straps' phase; their straps still overlap the top's (specification, Die outline at RTL freeze).
-- Release 1.0 has not been made: it needs SIGNOFF PASS at both levels, which the top's locked goal alone prevents.
+- Release 1.0 has not been made: it needs SIGNOFF PASS at both levels. The top's clock slew is open, and the locked
+  goal would keep the top from SIGNOFF PASS even once everything else passes.
 
 ## Release
 
