@@ -60,13 +60,16 @@ remove_fillers
 source $::env(FASTROUTE_TCL)
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 global_route -start_incremental
-repair_design -match_cell_footprint -verbose
+# ECO_DESIGN_ANY_CELL = 1 lets design-rule repair change a cell's footprint and add buffers. In the top, two
+# drivers read 305 and 309 fF once routed, a buf_1 and an inv_1 whose footprint has no stronger cell (run top-21).
+set design_args [expr {[env_var_equals ECO_DESIGN_ANY_CELL 1] ? {} : {-match_cell_footprint}}]
+repair_design {*}$design_args -verbose
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -sequence sizeup,swap -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
 
 # Hold buffers go in beside their drivers, and a delay cell then drove 220 um of wire to an SRAM address pin
 # at 0.723 ns of slew against 0.595 ns (run slice-25)
-repair_design -match_cell_footprint -verbose
+repair_design {*}$design_args -verbose
 
 # Only new and resized cells are legalised; every other cell is locked where it is routed
 set locked {}

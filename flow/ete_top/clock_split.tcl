@@ -48,6 +48,49 @@ proc ::split_candidates {block} {
   return $nets
 }
 
+# Leaf buffers beside their registers
+# A leaf buffer of the spine's request clock stood in the channel above bank 6 and drove five registers 240 um
+# below it, under the bank; routed round the bank, they read 202 ps of clock slew at the typical corner (run
+# top-21). Each buffer that only drives registers and clock gates, and stands over CLOCK_SPLIT_REACH um from
+# their centre, moves to that centre; its input net takes the long wire instead.
+set moved 0
+foreach net [split_candidates $block] {
+  set driver NULL
+  set leaf 1
+  set x 0
+  set y 0
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {[$iterm isInputSignal]} {
+      if {[regexp {^sg13g2_(buf|inv|dlygate)} [[[$iterm getInst] getMaster] getName]]} {
+        set leaf 0
+      }
+      lassign [$iterm getAvgXY] found px py
+      set x [expr {$x + $px}]
+      set y [expr {$y + $py}]
+      incr count
+    }
+  }
+  if {$driver eq "NULL" || !$leaf || $count == 0} {
+    continue
+  }
+  set x [expr {$x / $count}]
+  set y [expr {$y / $count}]
+  lassign [[$driver findITerm X] getAvgXY] found dx dy
+  if {abs($dx - $x) + abs($dy - $y) > $split_reach} {
+    set master [$driver getMaster]
+    $driver setLocation [expr {round($x - [$master getWidth] / 2)}] [expr {round($y - [$master getHeight] / 2)}]
+    $driver setPlacementStatus PLACED
+    incr moved
+  }
+}
+if {$moved > 0} {
+  estimate_parasitics -placement
+}
+puts "clock_split: $moved leaf buffers moved to their registers"
+
 set split_count 0
 for {set round 0} {$round < 3} {incr round} {
   set round_count $split_count

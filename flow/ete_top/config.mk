@@ -138,6 +138,8 @@ export HOLD_SLACK_MARGIN = 0.05
 # Placement estimates read long paths 0.4 to 0.7 ns better than global route does, and routed wires read
 # worse again (the slice by 0.6 ns, run slice-25), so the repair after the tree keeps 0.5 ns in hand
 export SETUP_SLACK_MARGIN = 0.5
+# Design-rule repair in the last repair may change footprints and buffer (flow/common/eco.tcl)
+export ECO_DESIGN_ANY_CELL = 1
 
 # Routing
 export MIN_ROUTING_LAYER = Metal2
