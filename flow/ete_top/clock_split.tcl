@@ -91,14 +91,42 @@ if {$moved > 0} {
 }
 puts "clock_split: $moved leaf buffers moved to their registers"
 
+# Loads that a macro separates from their driver
+# A leaf buffer in the channel above bank 6 drove three registers beside it and two under the bank, 260 um away;
+# the estimate saw a short net, and routed round the bank the two read 420 ps at the typical corner (run
+# top-22). A load counts as blocked when a macro lies between it and its driver and both stand within the
+# macro's width (or height), so that no L-shaped route passes it. Blocked registers and clock gates are split
+# off like far loads, and their buffer goes to their group's centre, on their side of the macro; the one wire
+# that then crosses the macro ends on that buffer's input.
+set split_macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend split_macros [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
+proc ::split_blocked {a b} {
+  lassign $a ax ay
+  lassign $b bx by
+  foreach box $::split_macros {
+    lassign $box x0 y0 x1 y1
+    if {$ax >= $x0 && $ax <= $x1 && $bx >= $x0 && $bx <= $x1 && min($ay, $by) <= $y0 && max($ay, $by) >= $y1} {
+      return 1
+    }
+    if {$ay >= $y0 && $ay <= $y1 && $by >= $y0 && $by <= $y1 && min($ax, $bx) <= $x0 && max($ax, $bx) >= $x1} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set split_count 0
+set blocked_count 0
 for {set round 0} {$round < 3} {incr round} {
   set round_count $split_count
   foreach net [split_candidates $block] {
     set worst [split_worst_slew $net]
-    if {$worst <= $split_slew} {
-      continue
-    }
     set driver {}
     set far {}
     foreach iterm [$net getITerms] {
@@ -106,15 +134,23 @@ for {set round 0} {$round < 3} {incr round} {
         set driver [lrange [$iterm getAvgXY] 1 2]
       }
     }
+    set blocked 0
     foreach iterm [$net getITerms] {
       if {[$iterm isInputSignal]} {
         set point [lrange [$iterm getAvgXY] 1 2]
         set distance [split_distance $point $driver]
-        if {$distance > $split_reach} {
-          lappend far [list $distance $point "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        set behind [expr {![regexp {^sg13g2_(buf|inv|dlygate)} [[[$iterm getInst] getMaster] getName]]
+                          && [split_blocked $point $driver]}]
+        if {$behind || ($worst > $split_slew && $distance > $split_reach)} {
+          lappend far [list $distance $point "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $behind]
+          incr blocked $behind
         }
       }
     }
+    if {[llength $far] == 0} {
+      continue
+    }
+    incr blocked_count $blocked
     set far [lsort -real -decreasing -index 0 $far]
     set groups 0
     while {[llength $far] > 0} {
@@ -131,12 +167,20 @@ for {set round 0} {$round < 3} {incr round} {
       set far $rest
       set x 0
       set y 0
+      set behind 0
       foreach load $group {
         set x [expr {$x + [lindex $load 1 0]}]
         set y [expr {$y + [lindex $load 1 1]}]
+        set behind [expr {$behind || [lindex $load 3]}]
       }
-      set x [expr {($x / [llength $group] + [lindex $driver 0]) / 2.0 / [$block getDbUnitsPerMicron]}]
-      set y [expr {($y / [llength $group] + [lindex $driver 1]) / 2.0 / [$block getDbUnitsPerMicron]}]
+      set x [expr {$x / double([llength $group])}]
+      set y [expr {$y / double([llength $group])}]
+      if {!$behind} {
+        set x [expr {($x + [lindex $driver 0]) / 2.0}]
+        set y [expr {($y + [lindex $driver 1]) / 2.0}]
+      }
+      set x [expr {$x / [$block getDbUnitsPerMicron]}]
+      set y [expr {$y / [$block getDbUnitsPerMicron]}]
       insert_buffer -buffer_cell $split_cell -net [$net getName] \
         -load_pins [lmap load $group {sta::find_pin [lindex $load 2]}] \
         -location [list $x $y] -buffer_name clkrep_split_$split_count -net_name clkrep_split_net_$split_count
@@ -155,4 +199,5 @@ set worst 0.0
 foreach net [split_candidates $block] {
   set worst [expr {max($worst, [split_worst_slew $net])}]
 }
-puts [format "clock_split: %d buffers; worst slew below the tree's buffers %.3f ns" $split_count $worst]
+puts [format "clock_split: %d buffers, %d loads behind a macro; worst slew below the tree's buffers %.3f ns" \
+  $split_count $blocked_count $worst]
