@@ -57,6 +57,7 @@ foreach inst [$block getInsts] {
 set setup_margin 0.3
 set hold_margin 0.05
 remove_fillers
+set ::eco_hook 1
 source $::env(FASTROUTE_TCL)
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 global_route -start_incremental
@@ -70,6 +71,12 @@ repair_timing -hold -hold_margin $hold_margin -verbose
 # Hold buffers go in beside their drivers, and a delay cell then drove 220 um of wire to an SRAM address pin
 # at 0.723 ns of slew against 0.595 ns (run slice-25)
 repair_design {*}$design_args -verbose
+
+# A design's own pass after repair (ECO_POST_REPAIR_TCL), such as the top's diodes beside the gates that the repair
+# has just put on nets that a slice drives
+if {[env_var_exists_and_non_empty ECO_POST_REPAIR_TCL]} {
+  source $::env(ECO_POST_REPAIR_TCL)
+}
 
 # Only new and resized cells are legalised; every other cell is locked where it is routed
 set locked {}

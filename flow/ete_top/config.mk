@@ -140,6 +140,8 @@ export HOLD_SLACK_MARGIN = 0.05
 export SETUP_SLACK_MARGIN = 0.5
 # Design-rule repair in the last repair may change footprints and buffer (flow/common/eco.tcl)
 export ECO_DESIGN_ANY_CELL = 1
+# Diodes beside the gates that the last repair puts on nets that a slice drives
+export ECO_POST_REPAIR_TCL = $(FLOW_DIR)/slice_diodes.tcl
 
 # Routing
 export MIN_ROUTING_LAYER = Metal2

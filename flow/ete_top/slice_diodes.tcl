@@ -5,11 +5,11 @@
 # joins the net on a higher metal, inside the slice). Each such net gets a protection diode: beside the slice's
 # input pin, and beside every top gate that a slice output drives. Legalisation then moves them to free sites.
 set block [ord::get_db_block]
-# The last repair sources this hook again for the layer settings; the diodes are in by then
-if {[$block findInst slice_diode_0] ne "NULL"} {
-  puts "slice_diodes: in place already"
-  return
-}
+# The last repair sources this hook again, and repair puts in new gates after the diodes: a buffer that the
+# repair at global route put on a net that only a slice's output drives had no diode, and the strict deck read
+# its input at a ratio of 239.9 (wire8569, run top-22). So each pin and each gate gets its diode once: a slice
+# input whose net has a diode already, and a gate with a diode of its net within DIODE_NEAR um, are skipped,
+# and new diodes are numbered on from the last.
 set diode_master [[ord::get_db] findMaster $::env(ANTENNA_DIODE)]
 if {$diode_master eq "NULL"} {
   error "slice_diodes: no master $::env(ANTENNA_DIODE)"
@@ -24,6 +24,16 @@ set diode_width [$diode_master getWidth]
 set diode_height [$diode_master getHeight]
 set core [$block getCoreArea]
 
+proc ::slice_net_diodes {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] eq $::env(ANTENNA_DIODE)} {
+      lappend found [$iterm getInst]
+    }
+  }
+  return $found
+}
+
 proc ::slice_diode_place {block master pin net x y count} {
   set core [$block getCoreArea]
   set x [expr {max([$core xMin], min($x, [$core xMax] - [$master getWidth]))}]
@@ -35,6 +45,13 @@ proc ::slice_diode_place {block master pin net x y count} {
 }
 
 set count 0
+foreach inst [$block getInsts] {
+  if {[regexp {^slice_diode_(\d+)$} [$inst getName] -> index]} {
+    set count [expr {max($count, $index + 1)}]
+  }
+}
+set first $count
+set near 5000
 set inputs 0
 set loads 0
 set skipped 0
@@ -64,6 +81,9 @@ foreach inst [$block getInsts] {
         incr skipped
         continue
       }
+      if {[llength [slice_net_diodes $net]] > 0} {
+        continue
+      }
 
       # Beside the slice's pin, two rows off the slice's edge, clear of the gcells that the edge cuts
       set slice_box [$inst getBBox]
@@ -82,10 +102,20 @@ foreach inst [$block getInsts] {
         if {$load_inst eq $inst || [[$load getMTerm] getIoType] ne "INPUT"} {
           continue
         }
-        if {[[$load_inst getMaster] isBlock]} {
+        if {[[$load_inst getMaster] isBlock] || [[$load_inst getMaster] getName] eq $::env(ANTENNA_DIODE)} {
           continue
         }
         lassign [$load_inst getLocation] x y
+        set covered 0
+        foreach diode [slice_net_diodes $net] {
+          lassign [$diode getLocation] diode_x diode_y
+          if {abs($diode_x - $x) + abs($diode_y - $y) <= $near + $diode_width} {
+            set covered 1
+          }
+        }
+        if {$covered} {
+          continue
+        }
         slice_diode_place $block $diode_master $diode_pin $net [expr {$x - $diode_width}] $y $count
         incr count
         incr loads
@@ -93,11 +123,13 @@ foreach inst [$block getInsts] {
     }
   }
 }
-puts "slice_diodes: $count diodes, $inputs at slice inputs and $loads beside gates that a slice drives;\
-  $skipped short input nets without one"
-if {$inputs == 0} {
+puts "slice_diodes: [expr {$count - $first}] new diodes, $inputs at slice inputs and $loads beside gates that a\
+  slice drives; $skipped short input nets without one"
+if {$first == 0 && $inputs == 0} {
   error "slice_diodes: no slice input found"
 }
 global_connect
-detailed_placement
-check_placement -verbose
+if {![info exists ::eco_hook]} {
+  detailed_placement
+  check_placement -verbose
+}
