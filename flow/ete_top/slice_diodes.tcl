@@ -51,7 +51,6 @@ foreach inst [$block getInsts] {
   }
 }
 set first $count
-set near 5000
 set inputs 0
 set loads 0
 set skipped 0
@@ -96,7 +95,9 @@ foreach inst [$block getInsts] {
       incr count
       incr inputs
     } elseif {$direction eq "OUTPUT"} {
-      # Beside each standard cell that the slice's output drives
+      # Beside each standard cell that the slice's output drives. A net that has diodes already keeps one for
+      # each of its gates: the gates farthest from a diode get the ones that are missing.
+      set gates {}
       foreach load [$net getITerms] {
         set load_inst [$load getInst]
         if {$load_inst eq $inst || [[$load getMTerm] getIoType] ne "INPUT"} {
@@ -106,16 +107,16 @@ foreach inst [$block getInsts] {
           continue
         }
         lassign [$load_inst getLocation] x y
-        set covered 0
+        set nearest inf
         foreach diode [slice_net_diodes $net] {
           lassign [$diode getLocation] diode_x diode_y
-          if {abs($diode_x - $x) + abs($diode_y - $y) <= $near + $diode_width} {
-            set covered 1
-          }
+          set nearest [expr {min($nearest, abs($diode_x - $x) + abs($diode_y - $y))}]
         }
-        if {$covered} {
-          continue
-        }
+        lappend gates [list $nearest $x $y]
+      }
+      set missing [expr {[llength $gates] - [llength [slice_net_diodes $net]]}]
+      foreach gate [lrange [lsort -real -decreasing -index 0 $gates] 0 [expr {$missing - 1}]] {
+        lassign $gate nearest x y
         slice_diode_place $block $diode_master $diode_pin $net [expr {$x - $diode_width}] $y $count
         incr count
         incr loads
