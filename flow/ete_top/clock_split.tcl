@@ -98,11 +98,11 @@ puts "clock_split: $moved leaf buffers moved to their registers"
 # macro's width (or height), so that no L-shaped route passes it. Blocked registers and clock gates are split
 # off like far loads, and their buffer goes to their group's centre, on their side of the macro; the one wire
 # that then crosses the macro ends on that buffer's input.
-set split_macros {}
+set ::split_macros {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     set box [$inst getBBox]
-    lappend split_macros [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    lappend ::split_macros [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
 }
 
