@@ -10,8 +10,20 @@
 # hold every other net to the route that the repair was timed on.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(COMMON_DIR)/extract.tcl
-load_design 5_route.odb 5_route.sdc
-set_propagated_clock [all_clocks]
+# ECO_SDC_ON_EXTRACTION = 1: the port budgets count from the registers' mean clock arrival on the extracted wires,
+# as sign-off counts them, not on the estimates of the tree stage. The SDC that the route stage wrote keeps the
+# reference register picked then; in the top, the leaf buffers that the tree stage moves shift that mean, and a
+# repair to +0.015 ns of hold on it read -0.087 ns at sign-off on 115 frame inputs into the slices, whose
+# reference register sign-off picks on the final layout (run top-23). The design is then read without an SDC,
+# extracted, and the flow's SDC is read on the extraction.
+set sdc_on_extraction [env_var_equals ECO_SDC_ON_EXTRACTION 1]
+if {$sdc_on_extraction} {
+  close [open $::env(RESULTS_DIR)/5_4_eco_none.sdc w]
+  load_design 5_route.odb 5_4_eco_none.sdc
+} else {
+  load_design 5_route.odb 5_route.sdc
+  set_propagated_clock [all_clocks]
+}
 set block [ord::get_db_block]
 
 # The extracted values are read over placement estimates, so a net that the repair changes is estimated
@@ -37,6 +49,15 @@ if {![grt::have_routes]} {
 }
 
 read_extraction 5_4_eco_before
+if {$sdc_on_extraction} {
+  set ::clock_tree_built 1
+  read_sdc $::env(FLOW_SDC)
+  set_propagated_clock [all_clocks]
+  # Loads that the SDC sets are timed only once the wires are read again
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_before_$corner.spef
+  }
+}
 report_slack before
 
 # Cells before repair, filler cells aside
@@ -156,7 +177,11 @@ global_connect
 set variant [file join [file dirname $::env(RESULTS_DIR)] eco]
 file mkdir $variant
 write_db $variant/5_route.odb
-file copy -force $::env(RESULTS_DIR)/5_route.sdc $variant/5_route.sdc
+if {$sdc_on_extraction} {
+  write_sdc $variant/5_route.sdc
+} else {
+  file copy -force $::env(RESULTS_DIR)/5_route.sdc $variant/5_route.sdc
+}
 
 # The routed result, extracted as the final stage will
 estimate_parasitics -placement

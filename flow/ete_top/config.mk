@@ -142,6 +142,8 @@ export SETUP_SLACK_MARGIN = 0.5
 export ECO_DESIGN_ANY_CELL = 1
 # Diodes beside the gates that the last repair puts on nets that a slice drives
 export ECO_POST_REPAIR_TCL = $(FLOW_DIR)/slice_diodes.tcl
+# Port budgets counted again on the extracted wires before the last repair (flow/common/eco.tcl)
+export ECO_SDC_ON_EXTRACTION = 1
 
 # Routing
 export MIN_ROUTING_LAYER = Metal2

@@ -5,4 +5,7 @@ source $::env(COMMON_DIR)/route.tcl
 # banks (run top-15: overflow of 1 or 2 on gcells of 20 tracks), so Metal3 gives more of its tracks than in
 # the slice
 set_global_routing_layer_adjustment Metal3 $::env(GRT_METAL3_ADJUSTMENT)
-source $::env(FLOW_DIR)/slice_diodes.tcl
+# The last repair sources this hook as well, and places its diodes after its own repairs (ECO_POST_REPAIR_TCL)
+if {![info exists ::eco_hook]} {
+  source $::env(FLOW_DIR)/slice_diodes.tcl
+}
