@@ -106,11 +106,15 @@ build/ete_$(1)/stamps/route.done: build/ete_$(1)/stamps/route.inputs build/ete_$
 	$$(ORFS_$(1)) $$(ROUTE_LIMIT) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $$@
 
+# The top's last repair takes a second round on its own routed result where that misses setup or hold
+ECO_ROUNDS_top = 2
 # The last repair on extracted parasitics reads the routed database and writes it, repaired and routed again
 # along its global routes, as the routed database of the variant "eco"; the final stage works on the variant
 build/ete_$(1)/stamps/eco.done: build/ete_$(1)/stamps/eco.inputs build/ete_$(1)/stamps/route.done
 	rm -rf $$($(shell echo $(1) | tr a-z A-Z)_FINAL)
 	$$(ORFS_$(1)) $$(ROUTE_LIMIT) run RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$$(if $$(filter 2,$$(ECO_ROUNDS_$(1))),$$(ORFS_$(1)) $$(ROUTE_LIMIT) FLOW_VARIANT=eco ECO_ROUND=2 run \
+	  RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=5_5_eco2)
 	touch $$@
 
 build/ete_$(1)/stamps/final.done: build/ete_$(1)/stamps/final.inputs build/ete_$(1)/stamps/eco.done

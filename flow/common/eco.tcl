@@ -48,17 +48,28 @@ if {![grt::have_routes]} {
   error "eco: the routed database holds no global routes to route along"
 }
 
-read_extraction 5_4_eco_before
+# ECO_ROUND = 2 runs the repair again on the routed result of the first round (the variant "eco", read and
+# written in place), where that result misses setup or hold on its own extraction. Repairs are timed on Steiner
+# estimates of the nets they make, and in the top a hold path that the first round left at +0.05 ns read
+# -0.036 ns once routed (run top-24).
+set eco_round [expr {[env_var_exists_and_non_empty ECO_ROUND] ? $::env(ECO_ROUND) : 1}]
+set stem [expr {$eco_round == 1 ? "5_4_eco" : "5_5_eco$eco_round"}]
+set suffix [expr {$eco_round == 1 ? "" : $eco_round}]
+read_extraction ${stem}_before
 if {$sdc_on_extraction} {
   set ::clock_tree_built 1
   read_sdc $::env(FLOW_SDC)
   set_propagated_clock [all_clocks]
   # Loads that the SDC sets are timed only once the wires are read again
   foreach corner {slow fast} {
-    read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_before_$corner.spef
+    read_spef -corner $corner $::env(RESULTS_DIR)/${stem}_before_$corner.spef
   }
 }
 report_slack before
+if {$eco_round > 1 && [sta::worst_slack -max] >= 0 && [sta::worst_slack -min] >= 0} {
+  puts "eco: round $eco_round finds no setup or hold miss and leaves the routed database as it is"
+  exit
+}
 
 # Cells before repair, filler cells aside
 set before [dict create]
@@ -87,7 +98,15 @@ global_route -start_incremental
 set design_args [expr {[env_var_equals ECO_DESIGN_ANY_CELL 1] ? {} : {-match_cell_footprint}}]
 repair_design {*}$design_args -verbose
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -sequence sizeup,swap -verbose
-repair_timing -hold -hold_margin $hold_margin -verbose
+# ECO_HOLD_SETUP_MARGIN: the setup slack that hold buffers must leave on the paths they delay. Without it, the
+# top's hold repair put a 0.63 ns delay cell ahead of the spine's configuration fan-out and took the path from
+# u_core_bridge.cmd_addr to u_spine.cfg_wdata from +0.210 ns to +0.042 ns of setup, and -0.038 ns once routed
+# (run top-24). The repair then delays the registers that need it further down the fan-out.
+set hold_args {}
+if {[env_var_exists_and_non_empty ECO_HOLD_SETUP_MARGIN]} {
+  set hold_args [list -setup_margin $::env(ECO_HOLD_SETUP_MARGIN)]
+}
+repair_timing -hold -hold_margin $hold_margin {*}$hold_args -verbose
 
 # Hold buffers go in beside their drivers, and a delay cell then drove 220 um of wire to an SRAM address pin
 # at 0.723 ns of slew against 0.595 ns (run slice-25)
@@ -139,7 +158,7 @@ foreach net [dict values $touched] {
   }
 }
 puts "eco: $changed cells new, resized or moved; [dict size $touched] nets get new global routes"
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco$suffix.rpt
 
 # The router misreads some of its own wires when it reads them back: a turn whose next point carries a wire
 # extension comes back as one diagonal segment (DRT-1010), on nets that the repair did not touch as well. So
@@ -155,7 +174,7 @@ foreach net [$block getNets] {
 }
 
 # Detailed routing as the flow's route stage runs it, antenna repair included
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
+set route_args [list -output_drc $::env(REPORTS_DIR)/${stem}_drc.rpt -verbose 1]
 append_env_var route_args OR_SEED -or_seed 1
 append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 detailed_route {*}$route_args
@@ -165,7 +184,7 @@ while {[check_antennas] && $round < 3} {
   detailed_route {*}$route_args
   incr round
 }
-check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
+check_antennas -report_file $::env(REPORTS_DIR)/${stem}_antennas.log
 if {![design_is_routed]} {
   error "eco: the design has unrouted nets"
 }
@@ -186,6 +205,6 @@ if {$sdc_on_extraction} {
 # The routed result, extracted as the final stage will
 estimate_parasitics -placement
 foreach corner {slow fast} {
-  read_spef -corner $corner [extract_corner 5_4_eco_after $corner]
+  read_spef -corner $corner [extract_corner ${stem}_after $corner]
 }
 report_slack "after routing"

@@ -144,6 +144,8 @@ export ECO_DESIGN_ANY_CELL = 1
 export ECO_POST_REPAIR_TCL = $(FLOW_DIR)/slice_diodes.tcl
 # Port budgets counted again on the extracted wires before the last repair (flow/common/eco.tcl)
 export ECO_SDC_ON_EXTRACTION = 1
+# Hold buffers of the last repair leave 0.3 ns of setup on the paths they delay (flow/common/eco.tcl)
+export ECO_HOLD_SETUP_MARGIN = 0.3
 
 # Routing
 export MIN_ROUTING_LAYER = Metal2
