@@ -92,6 +92,15 @@ remove_fillers
 set ::eco_hook 1
 source $::env(FASTROUTE_TCL)
 source $::env(PRE_GLOBAL_ROUTE_TCL)
+# In the second round the edits since the extraction was read (filler removal among them) left nets that the
+# estimator marks as changed, and repair_design stopped on EST-0104, inconsistent parasitics state (run top-26).
+# The estimates are made again and the extraction read over them.
+if {$eco_round > 1} {
+  estimate_parasitics -placement
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(RESULTS_DIR)/${stem}_before_$corner.spef
+  }
+}
 global_route -start_incremental
 # ECO_DESIGN_ANY_CELL = 1 lets design-rule repair change a cell's footprint and add buffers. In the top, two
 # drivers read 305 and 309 fF once routed, a buf_1 and an inv_1 whose footprint has no stronger cell (run top-21).
