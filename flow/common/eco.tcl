@@ -106,7 +106,13 @@ global_route -start_incremental
 # drivers read 305 and 309 fF once routed, a buf_1 and an inv_1 whose footprint has no stronger cell (run top-21).
 set design_args [expr {[env_var_equals ECO_DESIGN_ANY_CELL 1] ? {} : {-match_cell_footprint}}]
 repair_design {*}$design_args -verbose
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -sequence sizeup,swap -verbose
+# A later round repairs setup only where its routed result misses it. A cell that the setup repair resizes has its
+# nets estimated again, and the estimate of one 740 um scan net in the top read 0.054 ns more hold slack than
+# its extraction: the hold repair of the second round then saw u_core_bridge.cmd_addr[13]/SCD met, and it read
+# -0.037 ns once routed (run top-26).
+if {$eco_round == 1 || [sta::worst_slack -max] < 0} {
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -sequence sizeup,swap -verbose
+}
 # ECO_HOLD_SETUP_MARGIN: the setup slack that hold buffers must leave on the paths they delay. Without it, the
 # top's hold repair put a 0.63 ns delay cell ahead of the spine's configuration fan-out and took the path from
 # u_core_bridge.cmd_addr to u_spine.cfg_wdata from +0.210 ns to +0.042 ns of setup, and -0.038 ns once routed
