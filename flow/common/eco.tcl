@@ -44,6 +44,40 @@ proc ::cell_state {inst} {
   list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]
 }
 
+# Delay cells (ECO_HOLD_CELL) in front of the load pins that miss hold by less than margin, where the pin's setup
+# slack leaves room for them after the setup margin (ECO_HOLD_CELL_DELAY, the cell's delay at the slow corner)
+proc ::hold_delay_cells {margin setup_margin} {
+  set cell $::env(ECO_HOLD_CELL)
+  set step $::env(ECO_HOLD_CELL_STEP)
+  set ends {}
+  foreach end [sta::find_timing_paths -path_delay min -slack_max $margin -group_path_count 1000 \
+      -endpoint_path_count 1] {
+    lappend ends [[$end vertex] pin] [$end slack]
+  }
+  set count 0
+  foreach {pin slack} $ends {
+    set name [sta::get_full_name $pin]
+    set slack [sta::time_sta_ui $slack]
+    set cells [expr {int(ceil(($margin - $slack) / $step))}]
+    set setup [get_property $pin slack_max]
+    if {$setup - $cells * $::env(ECO_HOLD_CELL_DELAY) < $setup_margin} {
+      puts [format "eco: %s has %.3f ns of hold slack, but its setup slack of %.3f ns leaves no room" $name $slack $setup]
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    lassign [$iterm getAvgXY] found x y
+    for {set i 0} {$i < $cells} {incr i} {
+      # Without -buffer_name the command crashes (a null name)
+      insert_buffer -buffer_cell $cell -load_pins [list $pin] -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+        -buffer_name eco_hold_${::eco_round}_$count -net_name eco_hold_net_${::eco_round}_$count
+      incr count
+    }
+    puts [format "eco: %s has %.3f ns of hold slack: %d %s in front of it (setup slack %.3f ns)" $name $slack $cells \
+      $cell $setup]
+  }
+  puts "eco: $count delay cells for [expr {[llength $ends] / 2}] pins with under $margin ns of hold slack"
+}
+
 if {![grt::have_routes]} {
   error "eco: the routed database holds no global routes to route along"
 }
@@ -51,7 +85,7 @@ if {![grt::have_routes]} {
 # ECO_ROUND = 2 runs the repair again on the routed result of the first round (the variant "eco", read and
 # written in place), where that result misses setup or hold on its own extraction. Repairs are timed on Steiner
 # estimates of the nets they make, and in the top a hold path that the first round left at +0.05 ns read
-# -0.036 ns once routed (run top-24).
+# -0.036 ns once routed (run top-25).
 set eco_round [expr {[env_var_exists_and_non_empty ECO_ROUND] ? $::env(ECO_ROUND) : 1}]
 set stem [expr {$eco_round == 1 ? "5_4_eco" : "5_5_eco$eco_round"}]
 set suffix [expr {$eco_round == 1 ? "" : $eco_round}]
@@ -116,12 +150,21 @@ if {$eco_round == 1 || [sta::worst_slack -max] < 0} {
 # ECO_HOLD_SETUP_MARGIN: the setup slack that hold buffers must leave on the paths they delay. Without it, the
 # top's hold repair put a 0.63 ns delay cell ahead of the spine's configuration fan-out and took the path from
 # u_core_bridge.cmd_addr to u_spine.cfg_wdata from +0.210 ns to +0.042 ns of setup, and -0.038 ns once routed
-# (run top-24). The repair then delays the registers that need it further down the fan-out.
+# (run top-25). The repair then delays the registers that need it further down the fan-out.
 set hold_args {}
 if {[env_var_exists_and_non_empty ECO_HOLD_SETUP_MARGIN]} {
   set hold_args [list -setup_margin $::env(ECO_HOLD_SETUP_MARGIN)]
 }
-repair_timing -hold -hold_margin $hold_margin {*}$hold_args -verbose
+if {$eco_round == 1} {
+  repair_timing -hold -hold_margin $hold_margin {*}$hold_args -verbose
+} else {
+  # A later round puts delay cells in front of each load pin that misses hold on the extraction. The hold repair
+  # is not used there: it tries buffers on a net and takes them out again, and the net is then timed on its
+  # Steiner estimate. The top's scan net u_core_bridge.ack_rdata[3], 740 um long, read 0.127 pF so against
+  # 0.068 pF extracted, its hold miss at u_core_bridge.cmd_addr[13]/SCD (-0.041 ns) read +0.070 ns, and the
+  # repair ended with no cell on it; routed, it missed again, in two rounds (run top-26).
+  hold_delay_cells $hold_margin $setup_margin
+}
 
 # Hold buffers go in beside their drivers, and a delay cell then drove 220 um of wire to an SRAM address pin
 # at 0.723 ns of slew against 0.595 ns (run slice-25)

@@ -146,6 +146,11 @@ export ECO_POST_REPAIR_TCL = $(FLOW_DIR)/slice_diodes.tcl
 export ECO_SDC_ON_EXTRACTION = 1
 # Hold buffers of the last repair leave 0.3 ns of setup on the paths they delay (flow/common/eco.tcl)
 export ECO_HOLD_SETUP_MARGIN = 0.3
+# The last repair's second round puts delay cells in front of the pins that miss hold: the cell, its least delay
+# at the fast corner (0.24 ns on the top's routed database), and its delay at the slow corner (0.63 ns)
+export ECO_HOLD_CELL = sg13g2_dlygate4sd3_1
+export ECO_HOLD_CELL_STEP = 0.2
+export ECO_HOLD_CELL_DELAY = 0.7
 
 # Routing
 export MIN_ROUTING_LAYER = Metal2
