@@ -53,6 +53,10 @@ Record                                 Decision
 ``top-11-metal5-clock-split.rst``      Metal5 estimated as extracted at the top, the last
                                        repair's extraction factors, long last-level clock nets
                                        buffered, no cells in the gaps between the bank columns
+``top-12-eco-rounds.rst``              leaf clock buffers at their registers; the top's last
+                                       repair counts port budgets on extracted wires, keeps
+                                       setup margin in hold repair, and takes a second round
+                                       with delay cells on its routed result
 =====================================  =====================================================
 
 Runs marked stand-in used a throwaway netlist with the real ports and macros, built outside the

@@ -207,3 +207,4 @@ that the route stage wrote, whose reference register was picked then, while sign
 the moved leaf buffers spread the top's arrivals (our reading, not yet checked path by path). The hold margin of the
 frame inputs is the next item. Its last stage also stopped on an edit of the repair script in its working folder
 after it had written its database; the final stage was run again on that database. Run top-24 takes all three fixes.
+What followed, up to the clean checkout that took these fixes, is in ``runs/top-12-eco-rounds.rst``.

@@ -1,0 +1,108 @@
+The top's last repair: port budgets on extracted wires, hold buffers that keep setup, a second round
+===================================================================================================
+
+Run top-23 met clock slew at the top for the first time (leaf clock buffers moved to their registers), but missed
+hold at the slices' frame inputs by 0.087 ns at the fast corner (``runs/top-11-metal5-clock-split.rst``). This record
+follows the top's last repair (``flow/common/eco.tcl``) through the trial runs that came after it, top-24 to top-26,
+each on slice-31's views and top-24's routed database, and gives the fixes that the clean checkout then ran with.
+
+Top-24: diodes placed after the extraction was read
+---------------------------------------------------
+
+Top-24 took all three fixes on trial (leaf buffers moved, split buffers beside the macros, footprint changes in the
+last repair, and the diodes across the slices' edge per pin and gate). It routed, but its last repair stopped before
+its first repair command::
+
+  eco before: setup WNS 0.187 ns, TNS 0.000 ns, hold WNS -0.251 ns
+  slice_diodes: 34 new diodes, 0 at slice inputs and 34 beside gates that a slice drives; ...
+  [ERROR EST-0104] inconsistent parasitics state
+
+The top's hook before global routing places the diodes, and the last repair sources that hook. The diodes were put
+in after the extraction had been read, and the estimator then refused the incremental repair. In a test session on
+the same database, new estimates made after the diodes cleared the state, and repair_design ran. Fix: the hook
+leaves the diodes to the last repair's own pass after its repairs (``ECO_POST_REPAIR_TCL``).
+
+Top-25: port budgets counted on the extracted wires
+---------------------------------------------------
+
+Port budgets count from the register whose clock arrival is nearest the mean of the top's registers
+(``at_mean_arrival``). The flow picked that register at the tree stage, on placement estimates, and every later
+stage read the SDC that the route stage wrote, with the same register. Sign-off reads the SDC on the final layout and
+picks its own. In top-23's sign-off the registers differ: the route stage's SDC named
+``u_bank_arbiter/g_bank[7]...`` for ``core_clk`` and ``u_apb_slave.req_addr[7]`` for ``apb_clk``; sign-off named
+``g_bank[5]`` (fast and typical corners), ``g_bank[4]`` (slow), and ``req_addr[13]``, ``req_addr[10]`` and
+``apb_prdata[14]``. The last repair met hold at +0.015 ns on the old register and sign-off read -0.087 ns.
+
+Fix (``ECO_SDC_ON_EXTRACTION``, set at the top): the last repair reads the database without an SDC, extracts both
+corners, reads the flow's SDC with the tree built (so ``at_mean_arrival`` picks the register on the extracted wires,
+as sign-off does), reads the extraction again for the SDC's loads, and writes that SDC for the final stage.
+
+Top-25 ran the last repair so on top-24's routed database. Its own figures equalled sign-off's to the picosecond:
+
+============================  ===============  ===============
+Stage of the last repair      setup WNS (ns)   hold WNS (ns)
+============================  ===============  ===============
+before repair (extracted)     +0.210           -0.251
+after repair (estimated)      +0.042           +0.050
+after routing (extracted)     -0.038           -0.036
+sign-off                      -0.038           -0.036
+============================  ===============  ===============
+
+Sign-off's slack, clocks and electrical groups (``--only``) then passed clock slew (72.5 ps at the typical corner,
+0 of 3,530 register clock pins over 150 ps, where top-22 had 420 ps), port skew (0.225 ns against 0.5 ns) and
+every electrical limit, and the frame inputs' hold. Two paths missed:
+
+- Setup, -0.038 ns, ``u_core_bridge.cmd_addr[12]`` to ``u_spine.cfg_wdata[37]``: the hold repair had put a
+  ``dlygate4sd3_1`` (0.626 ns) at the root of the spine's configuration fan-out, where some of its registers missed
+  hold, and took the path from +0.210 ns to +0.042 ns (estimated). ``repair_timing -hold`` keeps setup slack above
+  its ``-setup_margin``, which the last repair did not give.
+- Hold, -0.036 ns at the fast corner in both modes, ``u_core_bridge.ack_rdata[3]`` to the scan input
+  ``u_core_bridge.cmd_addr[13]/SCD``: the two registers hang on two gated branches (``result_clk``, ``cmd_clk``)
+  whose arrivals differ by 0.47 ns, and the path was -0.031 ns before the repair, which reported it met.
+
+Fixes: hold buffers keep 0.3 ns of setup (``ECO_HOLD_SETUP_MARGIN``), and the top's last repair runs a second round
+on its own routed result where that misses setup or hold (``ECO_ROUND = 2``, from the Makefile).
+
+Top-26: the second round, and a hold repair timed on an estimate
+-----------------------------------------------------------------
+
+==========================================  ===============  ===============
+Stage                                       setup WNS (ns)   hold WNS (ns)
+==========================================  ===============  ===============
+round 1, before repair                      +0.210           -0.251
+round 1, after repair (estimated)           +0.328           +0.009
+round 1, after routing                      +0.313           -0.035
+round 2, after repair (estimated)           +0.309           +0.019
+round 2, after routing                      +0.286           -0.037
+round 2 again, after repair (estimated)     +0.287           +0.018
+round 2 again, after routing                +0.312           -0.041
+==========================================  ===============  ===============
+
+With the setup margin, setup held through routing. The second round first stopped on EST-0104 as well: removing the
+filler cells left nets that the estimator marked as changed since the extraction was read. It now makes its
+estimates again and reads the extraction over them after those edits.
+
+The hold miss at ``cmd_addr[13]/SCD`` came back after every round. Timing the path in a session on the routed
+database before and after ``repair_timing -hold`` shows why: the repair added no cell on the path, but the scan net
+``ack_rdata[3]`` (driver at x = 875.6 um, the scan input at 495.6 um and a ``nor2b_1`` at 139.2 um, 740 um in all)
+was timed on its Steiner estimate afterwards, at 0.127 pF against 0.068 pF extracted. Its register's clock-to-output
+grew from 0.212 ns to 0.286 ns, and the path read +0.070 ns. The repair tries buffers on a net and takes them out
+again, and the net keeps the estimate. The first second round also resized two cells in setup repair, which
+re-estimates their nets the same way.
+
+Fixes: a later round repairs setup only where its routed result misses it, and in place of the hold repair it puts
+a delay cell (``ECO_HOLD_CELL``, ``sg13g2_dlygate4sd3_1``) in front of each load pin that has less than the hold
+margin on the extraction, where the pin's setup slack leaves room for it (``insert_buffer -load_pins``; without
+``-buffer_name`` the command crashed). On top-26's routed database that put four cells in, before
+``cmd_addr[13]/SCD`` (-0.041 ns), ``cmd_addr[11]/SCD`` (-0.024 ns), ``u_slice3/bm_sop`` (+0.033 ns) and
+``u_bank_arbiter/g_bank[7].wbyte[5]/SCD`` (+0.038 ns), and the first read +0.357 ns, still on the extraction for
+every net but the new ones.
+
+The second round with delay cells then ran on top-26's routed database (after its two earlier second rounds):
+setup +0.305 ns and hold -0.041 ns before it, the four cells above, +0.277 ns and +0.051 ns after routing on its own
+extraction. Sign-off's slack, clocks and electrical groups on that result read setup +0.355 ns at the slow corner
+(the flow's worst setup path, +0.279 ns, runs from the ``scan_mode`` port to ``u_slice3/scan_mode``, which
+sign-off's modes hold constant by case analysis), hold +0.051 ns
+at the fast corner, clock slew and every electrical limit met: those three groups pass on the top for the first
+time. Only the rows of ``signoff/pending`` that the trial branch still carried failed, since nothing failed under
+them.
