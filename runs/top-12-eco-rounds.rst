@@ -106,3 +106,8 @@ sign-off's modes hold constant by case analysis), hold +0.051 ns
 at the fast corner, clock slew and every electrical limit met: those three groups pass on the top for the first
 time. Only the rows of ``signoff/pending`` that the trial branch still carried failed, since nothing failed under
 them.
+
+The strict antenna deck (``make antenna-strict``) on top-26's merged GDS passed in 19 minutes: no gate input over a
+ratio of 220, one at 212.8 (Metal3, inside the first membership bank's macro, which may stand). The diodes of the
+last repair's own pass cover the gates that its repairs put on nets that a slice drives, ``wire8569``'s case in
+top-22.
