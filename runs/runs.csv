@@ -68,3 +68,6 @@ top-23,ete_top,rtl 21349dd,6_final (eco; slice-31's views; trial),0.278,0.0,-0.0
 top-24,ete_top,rtl 21349dd,5_route (slice-31's views; trial; its last repair stopped on EST-0104),0.187,0.0,-0.251,0,,,,top-12-eco-rounds.rst
 top-25,ete_top,rtl 21349dd,6_final (eco on top-24's route; trial),-0.038,-0.038,-0.036,0,,,,top-12-eco-rounds.rst
 top-26,ete_top,rtl 21349dd,6_final (eco in two rounds on top-24's route; trial),0.355,0.0,0.051,0,,,,top-12-eco-rounds.rst
+slice-34,ete_slice,rtl ee63745,6_final (eco; clean checkout),0.037,0.0,0.024,0,0,547459,22395,top-12-eco-rounds.rst
+top-27,ete_top,rtl 21349dd,5_1_grt,0.427,0.0,0.005,0,,,,top-12-eco-rounds.rst
+top-27,ete_top,rtl 21349dd,6_final (eco in two rounds; clean checkout),0.424,0.0,0.052,0,0,501206,25686,top-12-eco-rounds.rst

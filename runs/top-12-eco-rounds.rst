@@ -111,3 +111,54 @@ The strict antenna deck (``make antenna-strict``) on top-26's merged GDS passed 
 ratio of 220, one at 212.8 (Metal3, inside the first membership bank's macro, which may stand). The diodes of the
 last repair's own pass cover the gates that its repairs put on nets that a slice drives, ``wire8569``'s case in
 top-22.
+
+Clean checkout at 7f7c508 (runs slice-34 and top-27)
+----------------------------------------------------
+
+``make signoff`` ran with these fixes from a fresh clone of commit 7f7c508 with an empty build folder (NUM_CORES = 8,
+13:14 to about 16:10 UTC). The slice came out as slice-33 to the last figure (setup +0.037 ns, hold +0.024 ns, 22,395
+cells) and passed sign-off with all 29 checks. The top's last repair:
+
+=====================================  ===============  ===============
+Stage                                  setup WNS (ns)   hold WNS (ns)
+=====================================  ===============  ===============
+global route (flow's estimates)        +0.427           +0.005
+round 1, before repair (extracted)     +0.242           -0.272
+round 1, after repair (estimated)      +0.296           +0.013
+round 1, after routing                 +0.371           -0.030
+round 2, before (extracted)            +0.369           -0.031
+round 2, 43 delay cells                +0.369           +0.051
+round 2, after routing                 +0.343           +0.051
+sign-off                               +0.424           +0.052
+=====================================  ===============  ===============
+
+Sign-off at the top passed 28 checks, among them slack, clock slew (81 ps at the typical corner, no pin over 150 ps),
+port skew (0.379 ns against 0.5 ns at the slow corner), DRC, LVS, IR drop (1.33% VDD, 1.14% VSS), antennas and
+levels, and the strict antenna deck found no gate input at a ratio of 200 or more. Two items missed:
+
+- Electrical, capacitance at the slow corner: ``u_bank_arbiter/g_bank[6].read_data[11]/Q`` (``sdfrbpq_1``, limit
+  300 fF) drives 305.5 fF (274.2 fF at the typical corner). The net runs from x = 1007 um to two gates of the read
+  multiplexer at x = 1624 and 1630 um, with 0.30 pF of wire. Each of the last repair's design-rule repairs reported
+  one capacitance violation and left the net as it was; a test session on the routed database with a 10% cap and slew
+  margin did the same. Our reading, not checked inside the tool: it buffers a routed net by its Steiner estimate,
+  about a third of the routed wire here.
+- Flat timing (our own check), functional mode at the slow corner: -0.120 ns from ``bm3_bytes[1]`` to
+  ``u_slice3/u_flow.bm_ready``. The second round had put a delay cell in front of ``u_slice3/bm_bytes[1]`` (hold
+  slack -0.031 ns there). The pin carries 0.2226 pF in the slice's view, the slice's own wire to its input buffer, so
+  the cell drove it at 1.161 ns of slew and took 1.467 ns. The view gives the pin one setup figure (0.085 ns rise,
+  0.270 ns fall) whatever the slew, and sign-off at the top passed the path; inside the slice the slow edge cost the
+  input buffer 0.453 ns. Shift mode and the fast corner pass.
+
+``make signoff`` printed MAKE SIGNOFF FAIL (``runs/top-27-make-signoff.txt``): besides these two, ``signoff/pending``
+still listed the top's clock slew, which passed, so sign-off failed that row. The list was brought up to date and
+``signoff run --record`` ran at both levels on the same build with nothing rebuilt (``runs/top-27-signoff.txt``).
+
+Fixes on the branch ``next`` (not in the clean checkout)
+--------------------------------------------------------
+
+- A cell whose output is over its capacitance limit on the last repair's extraction gets the next drive strength of
+  its kind (``ECO_UPSIZE_CAP``); a later round also runs where only slew, capacitance or fanout miss. The estimates are
+  made again after the change, since ``replace_cell`` stopped the design-rule repair on EST-0104 otherwise.
+- A delay cell in front of a slice's or a macro's pin gets a ``buf_4`` after it (``ECO_BLOCK_PIN_DRIVER``), so that the
+  pin sees a sharp edge; the setup room it needs counts the buffer's delay too. A test on top-26's routed database
+  with a hold margin of 0.1 ns put 56 such drivers in without a fault.
