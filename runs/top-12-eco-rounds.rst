@@ -162,3 +162,11 @@ Fixes on the branch ``next`` (not in the clean checkout)
 - A delay cell in front of a slice's or a macro's pin gets a ``buf_4`` after it (``ECO_BLOCK_PIN_DRIVER``), so that the
   pin sees a sharp edge; the setup room it needs counts the buffer's delay too. A test on top-26's routed database
   with a hold margin of 0.1 ns put 56 such drivers in without a fault.
+
+Run top-28 took the first fix on top-27's routed database, as a third round of the last repair (``ECO_ROUND = 3``,
+``ECO_UPSIZE_CAP = 1``): ``read_data[11]`` went from ``sdfrbpq_1`` to ``sdfrbpq_2``, no delay cell was needed, and after
+routing its own extraction read +0.311 ns of setup and +0.050 ns of hold. The round stopped after it had written its
+database, on an edit of the repair script in its working folder, and the final stage ran on that database. Sign-off's
+slack, clocks and electrical groups then passed on it (setup +0.378 ns, hold +0.050 ns; only the trial branch's old
+rows of ``signoff/pending`` failed, since nothing failed under them). Run top-29 runs both rounds with both fixes from
+top-27's routed database.
