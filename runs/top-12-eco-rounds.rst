@@ -170,3 +170,11 @@ database, on an edit of the repair script in its working folder, and the final s
 slack, clocks and electrical groups then passed on it (setup +0.378 ns, hold +0.050 ns; only the trial branch's old
 rows of ``signoff/pending`` failed, since nothing failed under them). Run top-29 runs both rounds with both fixes from
 top-27's routed database.
+
+Run top-29 ran both rounds with both fixes from top-27's routed database. Round 2 put 42 delay cells in (one pin had
+no setup room), with a ``buf_4`` after those in front of a slice's or macro's pin; after routing its extraction read
++0.309 ns of setup and +0.050 ns of hold. Sign-off's slack and clocks groups passed (setup +0.641 ns, hold +0.050 ns),
+and our flat timing passed in both modes at both corners (worst setup +0.037 ns, inside a slice; worst hold
++0.024 ns): the driver fix holds. Electrical missed again on the same output, at 303.6 fF: neither round's check saw
+it over 300 fF before its repairs, and the round's own routing took it over. The check now runs on a slow-corner
+extraction with 5% more wire capacitance (``ECO_UPSIZE_CAP_MARGIN``); run top-30 takes that.
