@@ -73,3 +73,4 @@ top-27,ete_top,rtl 21349dd,5_1_grt,0.427,0.0,0.005,0,,,,top-12-eco-rounds.rst
 top-27,ete_top,rtl 21349dd,6_final (eco in two rounds; clean checkout),0.424,0.0,0.052,0,0,501206,25686,top-12-eco-rounds.rst
 top-28,ete_top,rtl 21349dd,6_final (third round of the last repair on top-27's route; trial),0.378,0.0,0.050,0,,,,top-12-eco-rounds.rst
 top-29,ete_top,rtl 21349dd,6_final (both fixes of the branch next in two rounds on top-27's route; trial),0.641,0.0,0.050,0,,,,top-12-eco-rounds.rst
+top-30,ete_top,rtl 21349dd,6_final (the branch next at d53c0f4 in two rounds on top-27's route; trial),0.691,0.0,0.050,0,,,,top-12-eco-rounds.rst

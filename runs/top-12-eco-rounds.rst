@@ -178,3 +178,13 @@ and our flat timing passed in both modes at both corners (worst setup +0.037 ns,
 +0.024 ns): the driver fix holds. Electrical missed again on the same output, at 303.6 fF: neither round's check saw
 it over 300 fF before its repairs, and the round's own routing took it over. The check now runs on a slow-corner
 extraction with 5% more wire capacitance (``ECO_UPSIZE_CAP_MARGIN``); run top-30 takes that.
+
+Run top-30 ran both rounds with both fixes and the 5% margin from top-27's routed database (commit d53c0f4 on the
+branch ``next``). Round 1 upsized ``read_data[11]`` to ``sdfrbpq_2``; round 2 upsized nothing, put delay cells in
+front of the pins under the hold margin, and its routed extraction read +0.319 ns of setup and +0.050 ns of hold.
+Sign-off's slack, clocks and electrical groups passed on the result: setup +0.691 ns at the slow corner, hold
++0.050 ns at the fast one, clock slew 79 ps at the typical corner, and no capacitance over its limit (the worst,
+``fanout9000/X``, at 286.2 fF of 300 fF). Our flat timing passed in both modes at both corners (worst setup
++0.037 ns and worst hold +0.024 ns, both inside a slice). Only the trial branch's old rows of ``signoff/pending``
+failed, since nothing failed under them. The full sign-off (DRC, LVS, antennas and the rest) and the other own checks
+did not run on this trial; they need the clean checkout.

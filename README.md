@@ -77,8 +77,10 @@ the logic itself never grows. The slice has 4,983 registers against the 4,400 pl
   round of the last repair on top-27's routed database with the capacitance fix, sign-off's slack, clocks and
   electrical groups passed (setup +0.378 ns, hold +0.050 ns). On trial run top-29, both rounds with both fixes from
   the same database, flat timing passed in both modes at both corners, but the output read 303.6 fF, since neither
-  round saw it over its limit before routing; the check now keeps a 5% margin (trial top-30). Neither fix has run in a
-  clean checkout yet.
+  round saw it over its limit before routing. With the check at 5% more wire capacitance (trial top-30, commit d53c0f4
+  on `next`), sign-off's slack, clocks and electrical groups passed (setup +0.691 ns, hold +0.050 ns, worst output
+  286.2 fF) and flat timing passed in both modes at both corners. The full sign-off and the other own checks did not
+  run on these trials, and the fixes have not run in a clean checkout yet.
 - The slice's setup margin is +0.037 ns and its hold +0.024 ns.
 - Clock dummy loads (about 1,950 cells over the strip) and over-sized repair serve no function and are not yet removed
   (`runs/cells-01-growth.rst`).
