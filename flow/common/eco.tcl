@@ -60,11 +60,12 @@ proc ::hold_delay_cells {margin setup_margin} {
     set slack [sta::time_sta_ui $slack]
     set cells [expr {int(ceil(($margin - $slack) / $step))}]
     set setup [get_property $pin slack_max]
-    if {$setup - $cells * $::env(ECO_HOLD_CELL_DELAY) < $setup_margin} {
+    set iterm [sta::sta_to_db_pin $pin]
+    set driver [expr {[[[$iterm getInst] getMaster] isBlock] ? $::env(ECO_BLOCK_PIN_DRIVER_DELAY) : 0}]
+    if {$setup - $cells * $::env(ECO_HOLD_CELL_DELAY) - $driver < $setup_margin} {
       puts [format "eco: %s has %.3f ns of hold slack, but its setup slack of %.3f ns leaves no room" $name $slack $setup]
       continue
     }
-    set iterm [sta::sta_to_db_pin $pin]
     lassign [$iterm getAvgXY] found x y
     for {set i 0} {$i < $cells} {incr i} {
       # Without -buffer_name the command crashes (a null name)
@@ -72,10 +73,57 @@ proc ::hold_delay_cells {margin setup_margin} {
         -buffer_name eco_hold_${::eco_round}_$count -net_name eco_hold_net_${::eco_round}_$count
       incr count
     }
+    # A pin of a slice or a macro gets a driver after the delay cells. The slice's view gives each input's setup
+    # as one number, whatever its slew: a delay cell in front of u_slice3/bm_bytes[1] drove the pin's 0.223 pF
+    # (the slice's own wire to its input buffer) at 1.161 ns of slew, sign-off at the top passed, and flat
+    # timing missed setup inside the slice by 0.120 ns (run top-27)
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      insert_buffer -buffer_cell $::env(ECO_BLOCK_PIN_DRIVER) -load_pins [list $pin] \
+        -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name eco_pin_${::eco_round}_$count \
+        -net_name eco_pin_net_${::eco_round}_$count
+    }
     puts [format "eco: %s has %.3f ns of hold slack: %d %s in front of it (setup slack %.3f ns)" $name $slack $cells \
       $cell $setup]
   }
   puts "eco: $count delay cells for [expr {[llength $ends] / 2}] pins with under $margin ns of hold slack"
+}
+
+# ECO_UPSIZE_CAP = 1: each cell whose output is over its capacitance limit on the extraction gets the next drive
+# strength of its kind. Design-rule repair reported one such register output in the top (305.5 fF against
+# 300 fF) in both rounds and left it (run top-27).
+proc ::upsize_cap_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_capacitance -violators
+  set text [sta::redirect_string_end]
+  set count 0
+  foreach line [split $text "\n"] {
+    if {![regexp {^(\S+)/(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-[0-9.]+) \(VIOLATED\)} $line -> name pin limit cap slack]} {
+      continue
+    }
+    set inst [sta::find_instance $name]
+    if {$inst eq "NULL"} {
+      error "eco: no instance $name over its capacitance limit"
+    }
+    set cell [[$inst liberty_cell] name]
+    set bigger ""
+    if {[regexp {^(.*_)(\d+)$} $cell -> base size]} {
+      foreach drive {2 4 8 16} {
+        if {$drive > $size && [sta::find_liberty_cell $base$drive] ne "NULL"} {
+          set bigger $base$drive
+          break
+        }
+      }
+    }
+    if {$bigger eq ""} {
+      puts "eco: $name/$pin drives $cap pF against $limit pF, and $cell has no stronger kind"
+      continue
+    }
+    replace_cell $inst $bigger
+    incr count
+    puts "eco: $name/$pin drives $cap pF against $limit pF: $cell becomes $bigger"
+  }
+  puts "eco: $count cells upsized for their capacitance limit"
+  return $count
 }
 
 if {![grt::have_routes]} {
@@ -100,8 +148,11 @@ if {$sdc_on_extraction} {
   }
 }
 report_slack before
-if {$eco_round > 1 && [sta::worst_slack -max] >= 0 && [sta::worst_slack -min] >= 0} {
-  puts "eco: round $eco_round finds no setup or hold miss and leaves the routed database as it is"
+if {$eco_round > 1 && [sta::worst_slack -max] >= 0 && [sta::worst_slack -min] >= 0
+    && [sta::max_capacitance_violation_count] == 0 && [sta::max_slew_violation_count] == 0
+    && [sta::max_fanout_violation_count] == 0} {
+  puts "eco: round $eco_round finds no setup, hold, slew, capacitance or fanout miss and leaves the routed database\
+    as it is"
   exit
 }
 
@@ -127,9 +178,11 @@ set ::eco_hook 1
 source $::env(FASTROUTE_TCL)
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 # In the second round the edits since the extraction was read (filler removal among them) left nets that the
-# estimator marks as changed, and repair_design stopped on EST-0104, inconsistent parasitics state (run top-26).
-# The estimates are made again and the extraction read over them.
-if {$eco_round > 1} {
+# estimator marks as changed, and repair_design stopped on EST-0104, inconsistent parasitics state (run top-26);
+# so did a cell changed by upsize_cap_violators (run top-28). The estimates are then made again and the
+# extraction read over them.
+set upsized [expr {[env_var_equals ECO_UPSIZE_CAP 1] ? [upsize_cap_violators] : 0}]
+if {$eco_round > 1 || $upsized > 0} {
   estimate_parasitics -placement
   foreach corner {slow fast} {
     read_spef -corner $corner $::env(RESULTS_DIR)/${stem}_before_$corner.spef

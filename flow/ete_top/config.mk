@@ -151,6 +151,11 @@ export ECO_HOLD_SETUP_MARGIN = 0.3
 export ECO_HOLD_CELL = sg13g2_dlygate4sd3_1
 export ECO_HOLD_CELL_STEP = 0.2
 export ECO_HOLD_CELL_DELAY = 0.7
+# and a driver after them in front of a slice's or a macro's pin, with its delay at the slow corner
+export ECO_BLOCK_PIN_DRIVER = sg13g2_buf_4
+export ECO_BLOCK_PIN_DRIVER_DELAY = 0.2
+# Cells over their capacitance limit on the last repair's extraction get a stronger drive (flow/common/eco.tcl)
+export ECO_UPSIZE_CAP = 1
 
 # Routing
 export MIN_ROUTING_LAYER = Metal2
