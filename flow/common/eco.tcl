@@ -91,10 +91,21 @@ proc ::hold_delay_cells {margin setup_margin} {
 # ECO_UPSIZE_CAP = 1: each cell whose output is over its capacitance limit on the extraction gets the next drive
 # strength of its kind. Design-rule repair reported one such register output in the top (305.5 fF against
 # 300 fF) in both rounds and left it (run top-27).
-proc ::upsize_cap_violators {} {
+#
+# ECO_UPSIZE_CAP_MARGIN scales the wire capacitance of the check (a slow-corner extraction made for it), since
+# the round's own routing moves it by a few per cent: run top-29 upsized nothing in either round, and the same
+# output read 303.6 fF at the end.
+proc ::upsize_cap_violators {stem} {
+  set margin [expr {[env_var_exists_and_non_empty ECO_UPSIZE_CAP_MARGIN] ? $::env(ECO_UPSIZE_CAP_MARGIN) : 1.0}]
+  if {$margin != 1.0} {
+    read_spef -corner slow [extract_corner ${stem}_cap_check slow $margin]
+  }
   sta::redirect_string_begin
   report_check_types -max_capacitance -violators
   set text [sta::redirect_string_end]
+  if {$margin != 1.0} {
+    read_spef -corner slow $::env(RESULTS_DIR)/${stem}_before_slow.spef
+  }
   set count 0
   foreach line [split $text "\n"] {
     if {![regexp {^(\S+)/(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-[0-9.]+) \(VIOLATED\)} $line -> name pin limit cap slack]} {
@@ -181,7 +192,7 @@ source $::env(PRE_GLOBAL_ROUTE_TCL)
 # estimator marks as changed, and repair_design stopped on EST-0104, inconsistent parasitics state (run top-26);
 # so did a cell changed by upsize_cap_violators (run top-28). The estimates are then made again and the
 # extraction read over them.
-set upsized [expr {[env_var_equals ECO_UPSIZE_CAP 1] ? [upsize_cap_violators] : 0}]
+set upsized [expr {[env_var_equals ECO_UPSIZE_CAP 1] ? [upsize_cap_violators $stem] : 0}]
 if {$eco_round > 1 || $upsized > 0} {
   estimate_parasitics -placement
   foreach corner {slow fast} {

@@ -11,8 +11,9 @@
 if {![info exists ::extract_last_factor]} {
   set ::extract_last_factor 1.0
 }
-proc ::extract_corner {name corner} {
-  set factor [dict get {slow 1.12 typ 1.0 fast 0.88} $corner]
+# A margin scales the corner's factor further, for checks that want room for later changes.
+proc ::extract_corner {name corner {margin 1.0}} {
+  set factor [expr {[dict get {slow 1.12 typ 1.0 fast 0.88} $corner] * $margin}]
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   set given [expr {$factor * $::extract_last_factor}]

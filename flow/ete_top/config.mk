@@ -156,6 +156,8 @@ export ECO_BLOCK_PIN_DRIVER = sg13g2_buf_4
 export ECO_BLOCK_PIN_DRIVER_DELAY = 0.2
 # Cells over their capacitance limit on the last repair's extraction get a stronger drive (flow/common/eco.tcl)
 export ECO_UPSIZE_CAP = 1
+# with 5% more wire capacitance than extracted in that check
+export ECO_UPSIZE_CAP_MARGIN = 1.05
 
 # Routing
 export MIN_ROUTING_LAYER = Metal2
