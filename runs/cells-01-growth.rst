@@ -220,10 +220,51 @@ at the ``bm`` ports, which the specification does not state and the integration 
 The hold buffers that feed only scan inputs (377 in the strip) would need chains ordered by gated net as
 well as by placement.
 
+Routed without dummy loads (runs slice-36 and top-32)
+-----------------------------------------------------
+
+Commit db6b7b1 (branch ``next``) adds ``-dont_use_dummy_load`` to the slice's ``CTS_ARGS`` and to the top's tree
+(``flow/ete_top/clock_trunk.tcl``). ``make signoff`` ran from a fresh clone of it with an empty build folder
+(NUM_CORES = 8, 18:03 to about 22:00 UTC), beside the clean checkout of 3e091da (runs slice-35 and top-31), which
+has the dummy loads. Cells by ``flow/common/cell_classes.tcl`` on the final databases, figures by sign-off:
+
+===========================================  ==========  ==========  ==========  ==========
+Item                                         slice-35    slice-36    top-31      top-32
+===========================================  ==========  ==========  ==========  ==========
+clock dummy loads (``clkload``)              436         0           74          0
+clock tree buffers (``clkbuf``)              1,869       1,869       1,445       1,422
+antenna diodes                               86          73          1,389       1,340
+hold buffers                                 171         168         826         780
+design-rule repair buffers                   3,663       3,655       4,275       4,228
+placed cells                                 22,395      21,935      25,707      25,465
+setup slack, slow corner (ns)                +0.037      +0.024      +0.691      +0.420
+hold slack, fast corner (ns)                 +0.024      +0.047      +0.050      +0.049
+clock slew, typical corner (ps)              113         97          79          61
+port skew of ``core_clk``, slow corner (ns)  0.131       0.136       0.384       0.321
+===========================================  ==========  ==========  ==========  ==========
+
+The strip went from 115,287 to 113,205 placed cells (-2,082, 1.8%). The slice's tree kept its 1,869 buffers, as the
+trial on the placed database had found. The slice passed sign-off with all 29 checks, its ``record`` check among
+them (the figures moved by less than 2%), and the top passed every check of ``signoff run`` but ``goals`` (the
+locked formula) and ``record`` (348 excepted endpoints against the recorded 352). Flat timing passed in both modes at
+both corners (worst setup +0.286 ns, worst hold +0.047 ns). The strict antenna deck failed on one input::
+
+  FAIL ratio   232.3 from Metal4    at (5751.01, 1297.56) u_slice3/input4652 (sg13g2_buf_1) [2 gate shapes]
+
+``input4652`` is slice 3's input buffer on ``cfg_wdata[17]``. At the top that net, ``net4903``, runs from
+``wire4909`` (x = 4030 um) to the pins of slices 2 and 3 (x = 4463 and 5651 um). The diodes across the slices' edge
+(``flow/ete_top/slice_diodes.tcl``) gave a slice input none where its net had a diode already, so the diode beside
+slice 2's pin was taken for slice 3's pin too, 1,187 um away; a diode protects only the wire that joins it on the
+layers built so far. In top-31 the repair had buffered the same configuration nets differently and no pin was left
+so. Commit 2664ba8 on ``next`` skips a slice input only where a diode of its net lies within 50 um of the pin; on
+top-32's routed database the script then adds 65 diodes, all at slice inputs. A clean checkout of 2664ba8 was
+started; its result is not in this record.
+
 Not checked
 -----------
 
-None of these cells has been removed, and no routed run has been made with ``-dont_use_dummy_load``. The tree
+The over-sized repair counted above has not been removed. The dummy loads were removed only on the branch ``next``
+(above), and the clean checkout of 3e091da keeps them. The tree
 trials ran from a script outside the repository on the placed database, and were not legalised, repaired for
 setup or routed, and their clock slew was not measured. The slack figures are the flow's and not sign-off's: they
 read the flow's SDC, with ``scan_en`` and ``scan_mode`` free, and the top's fast corner reads the same parasitics

@@ -74,3 +74,10 @@ top-27,ete_top,rtl 21349dd,6_final (eco in two rounds; clean checkout),0.424,0.0
 top-28,ete_top,rtl 21349dd,6_final (third round of the last repair on top-27's route; trial),0.378,0.0,0.050,0,,,,top-12-eco-rounds.rst
 top-29,ete_top,rtl 21349dd,6_final (both fixes of the branch next in two rounds on top-27's route; trial),0.641,0.0,0.050,0,,,,top-12-eco-rounds.rst
 top-30,ete_top,rtl 21349dd,6_final (the branch next at d53c0f4 in two rounds on top-27's route; trial),0.691,0.0,0.050,0,,,,top-12-eco-rounds.rst
+slice-35,ete_slice,rtl ee63745,6_final (eco; clean checkout at 3e091da; identical to slice-34),0.037,0.0,0.024,0,0,547459,22395,top-12-eco-rounds.rst
+top-31,ete_top,rtl 21349dd,5_1_grt,0.121,0.0,-0.432,0,,,,top-12-eco-rounds.rst
+top-31,ete_top,rtl 21349dd,6_final (eco in two rounds with the capacitance and pin-driver fixes; clean checkout at 3e091da),0.691,0.0,0.050,0,0,501547,25707,top-12-eco-rounds.rst
+slice-36,ete_slice,rtl ee63745,5_1_grt,0.245,0.0,0.004,0,,,,cells-01-growth.rst
+slice-36,ete_slice,rtl ee63745,6_final (eco; no clock dummy loads; clean checkout at db6b7b1),0.024,0.0,0.047,0,0,544585,21935,cells-01-growth.rst
+top-32,ete_top,rtl 21349dd,5_1_grt,0.083,0.0,-1.377,0,,,,cells-01-growth.rst
+top-32,ete_top,rtl 21349dd,6_final (eco in two rounds; no clock dummy loads; clean checkout at db6b7b1),0.420,0.0,0.049,0,0,497449,25465,cells-01-growth.rst

@@ -188,3 +188,40 @@ Sign-off's slack, clocks and electrical groups passed on the result: setup +0.69
 +0.037 ns and worst hold +0.024 ns, both inside a slice). Only the trial branch's old rows of ``signoff/pending``
 failed, since nothing failed under them. The full sign-off (DRC, LVS, antennas and the rest) and the other own checks
 did not run on this trial; they need the clean checkout.
+
+Clean checkout at 3e091da (runs slice-35 and top-31)
+----------------------------------------------------
+
+Both fixes were merged (commit ddb992a), the rows of ``signoff/pending`` for the capacitance limit and flat timing
+were taken out ahead of the run (3e091da), and ``make signoff`` ran from a fresh clone of 3e091da with an empty build
+folder (NUM_CORES = 8, 18:02 to 21:43 UTC, beside a second clean checkout). The slice came out as slice-34 to the last
+figure, and ``signoff run --record`` on it wrote the same figures to ``runs/signoff.csv``. The top's last repair:
+
+=====================================  ===============  ===============
+Stage                                  setup WNS (ns)   hold WNS (ns)
+=====================================  ===============  ===============
+global route (flow's estimates)        +0.121           -0.432
+round 1, before repair (extracted)     +0.242           -0.272
+round 1, after repair (estimated)      +0.296           +0.013
+round 1, after routing                 +0.369           -0.029
+round 2, before (extracted)            +0.367           -0.029
+round 2, 37 delay cells for 38 pins    +0.367           +0.031
+round 2, after routing                 +0.319           +0.050
+sign-off                               +0.691           +0.050
+=====================================  ===============  ===============
+
+The global-route row is what the top's repair hook prints at the end of that stage (the flow's SDC, with scan
+enable free). Up to that stage the top is the same database as top-27, and top-27's log prints the same +0.121 ns and
+-0.432 ns; the +0.427 ns and +0.005 ns in top-27's table above and in its row of ``runs/runs.csv`` do not come from
+that log, and where they were read is not recorded.
+
+Round 1 upsized ``u_bank_arbiter/g_bank[6].read_data[11]`` from ``sdfrbpq_1`` to ``sdfrbpq_2`` (0.31 pF on the
+inflated extraction); round 2 upsized nothing. Sign-off at the top passed 29 checks, among them slack, clocks
+(slew 79 ps, port skew 0.384 ns), electrical (worst capacitance ``fanout9000/X`` at 286.2 fF of 300 fF at the slow
+corner), DRC, LVS, IR drop (1.33% VDD, 1.14% VSS), antenna and levels. ``goals`` stayed open on the locked formula,
+and ``record`` failed: the setup slack of +0.691 ns lay 0.267 ns from the recorded +0.424 ns, over 2% of the period.
+Every own check passed: flat timing in both modes at both corners (worst setup +0.037 ns and worst hold +0.024 ns,
+both inside a slice), the strict antenna deck (no gate input at a ratio of 200 or more, 24 minutes), scan shift,
+four-state, the strip check, the views, both port checks and every failing case. ``make signoff`` printed MAKE
+SIGNOFF FAIL on the top's ``record`` item (``runs/top-31-make-signoff.txt``); ``signoff run --record`` at the top on
+the same build with nothing rebuilt then wrote this run's figures (``runs/top-31-signoff.txt``).
