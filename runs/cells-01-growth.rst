@@ -257,8 +257,18 @@ both corners (worst setup +0.286 ns, worst hold +0.047 ns). The strict antenna d
 slice 2's pin was taken for slice 3's pin too, 1,187 um away; a diode protects only the wire that joins it on the
 layers built so far. In top-31 the repair had buffered the same configuration nets differently and no pin was left
 so. Commit 2664ba8 on ``next`` skips a slice input only where a diode of its net lies within 50 um of the pin; on
-top-32's routed database the script then adds 65 diodes, all at slice inputs. A clean checkout of 2664ba8 was
-started; its result is not in this record.
+top-32's routed database the script then adds 65 diodes, all at slice inputs.
+
+``make signoff`` from a fresh clone of 2664ba8 with an empty build folder (runs slice-37 and top-33, from 21:52 UTC;
+``runs/top-33-make-signoff.txt``, written while its last own checks still ran) placed 314 diodes at slice inputs
+where top-32 had 249. The slice came out as slice-36 (the same DEF) and passed sign-off with all 29 checks. The top
+passed 29 checks of ``signoff run``, failing ``record`` (setup +0.162 ns and 348 excepted endpoints against the
+recorded +0.424 ns and 352) with ``goals`` open: setup +0.162 ns at the slow corner, hold +0.050 ns, clock slew
+60 ps, port skew 0.320 ns, 25,637 placed cells (113,377 in the strip). The strict antenna deck passed: nothing over
+220, four inputs inside the slices' translation macros at 200.1. Its setup margin is 0.53 ns below top-31's; the
+first round of the top's last repair began at -0.027 ns and its routing took the repaired +0.197 ns back to
+-0.001 ns, which the second round took to +0.162 ns. Flat timing, scan shift, four-state, the strip check, the
+views, the port checks and the failing cases of this run are not in this record.
 
 Not checked
 -----------

@@ -81,3 +81,6 @@ slice-36,ete_slice,rtl ee63745,5_1_grt,0.245,0.0,0.004,0,,,,cells-01-growth.rst
 slice-36,ete_slice,rtl ee63745,6_final (eco; no clock dummy loads; clean checkout at db6b7b1),0.024,0.0,0.047,0,0,544585,21935,cells-01-growth.rst
 top-32,ete_top,rtl 21349dd,5_1_grt,0.083,0.0,-1.377,0,,,,cells-01-growth.rst
 top-32,ete_top,rtl 21349dd,6_final (eco in two rounds; no clock dummy loads; clean checkout at db6b7b1),0.420,0.0,0.049,0,0,497449,25465,cells-01-growth.rst
+slice-37,ete_slice,rtl ee63745,6_final (eco; no clock dummy loads; clean checkout at 2664ba8; same DEF as slice-36),0.024,0.0,0.047,0,0,544585,21935,cells-01-growth.rst
+top-33,ete_top,rtl 21349dd,5_1_grt,0.035,0.0,-0.663,0,,,,cells-01-growth.rst
+top-33,ete_top,rtl 21349dd,6_final (eco in two rounds; no clock dummy loads; a diode at each slice input; clean checkout at 2664ba8),0.162,0.0,0.050,0,0,499740,25637,cells-01-growth.rst

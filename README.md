@@ -75,9 +75,12 @@ and 69 other cells (counted by `flow/common/cell_classes.tcl` on the final datab
   clock slew 97 ps), the top passing every check of `signoff run` but `goals` and `record` (setup +0.420 ns, hold
   +0.049 ns, clock slew 61 ps), flat timing met. Its strict antenna deck failed on one slice input
   (`u_slice3/input4652` on `cfg_wdata[17]`, ratio 232.3 from Metal4): the diodes across the slices' edge took one
-  diode on a net for every slice pin on it, and this net fed slices 2 and 3 with the diode beside slice 2. The fix
-  (a diode within 50 um of each pin) is on `next` (2664ba8) and has not yet run to the end; see
-  `runs/cells-01-growth.rst`.
+  diode on a net for every slice pin on it, and this net fed slices 2 and 3 with the diode beside slice 2. With the
+  fix (a diode within 50 um of each pin, 2664ba8 on `next`), a third clean checkout (runs slice-37 and top-33) gave
+  the slice SIGNOFF PASS, the top every check of `signoff run` but `goals` and `record` (setup +0.162 ns, hold
+  +0.050 ns), 113,377 placed cells, and the strict antenna deck passed; its other own checks had not ended when this
+  was written (`runs/top-33-make-signoff.txt`, `runs/cells-01-growth.rst`). `next` is not the main line yet: its
+  setup margin at the top is 0.53 ns below top-31's, and its own checks and records are not complete.
 - Over-sized repair (hold buffers with slack to spare, port buffers behind hold buffers, design-rule buffers whose
   driver could take their loads) is not removed (`runs/cells-01-growth.rst`).
 - The slice's setup margin is +0.037 ns and its hold +0.024 ns.
