@@ -267,8 +267,9 @@ recorded +0.424 ns and 352) with ``goals`` open: setup +0.162 ns at the slow cor
 60 ps, port skew 0.320 ns, 25,637 placed cells (113,377 in the strip). The strict antenna deck passed: nothing over
 220, four inputs inside the slices' translation macros at 200.1. Its setup margin is 0.53 ns below top-31's; the
 first round of the top's last repair began at -0.027 ns and its routing took the repaired +0.197 ns back to
--0.001 ns, which the second round took to +0.162 ns. Flat timing, scan shift, four-state, the strip check, the
-views, the port checks and the failing cases of this run are not in this record.
+-0.001 ns, which the second round took to +0.162 ns. By 01:40 UTC flat timing had passed in both modes at both
+corners, and four-state, scan shift, the strip check, the views, port check 1 and the failing cases had passed;
+port check 2 was still running and is not in this record.
 
 Not checked
 -----------

@@ -78,8 +78,8 @@ and 69 other cells (counted by `flow/common/cell_classes.tcl` on the final datab
   diode on a net for every slice pin on it, and this net fed slices 2 and 3 with the diode beside slice 2. With the
   fix (a diode within 50 um of each pin, 2664ba8 on `next`), a third clean checkout (runs slice-37 and top-33) gave
   the slice SIGNOFF PASS, the top every check of `signoff run` but `goals` and `record` (setup +0.162 ns, hold
-  +0.050 ns), 113,377 placed cells, and the strict antenna deck passed; its other own checks had not ended when this
-  was written (`runs/top-33-make-signoff.txt`, `runs/cells-01-growth.rst`). `next` is not the main line yet: its
+  +0.050 ns), 113,377 placed cells, and the strict antenna deck passed; flat timing, four-state, scan shift, the strip check,
+  the views, port check 1 and the failing cases passed as well, and port check 2 had not ended when this was written (`runs/top-33-make-signoff.txt`, `runs/cells-01-growth.rst`). `next` is not the main line yet: its
   setup margin at the top is 0.53 ns below top-31's, and its own checks and records are not complete.
 - Over-sized repair (hold buffers with slack to spare, port buffers behind hold buffers, design-rule buffers whose
   driver could take their loads) is not removed (`runs/cells-01-growth.rst`).
