@@ -94,9 +94,11 @@ export POST_CTS_TCL = $(COMMON_DIR)/cts.tcl
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 # Sinks far apart under one leaf gave a 700 um leaf wire (run slice-24), and buffers added after the tree cost
-# port skew (run slice-26), so the tree builder keeps each cluster within 100 um and balances its levels
+# port skew (run slice-26), so the tree builder keeps each cluster within 100 um and balances its levels.
+# No dummy loads: they only add capacitance to leaf buffers, and the tree came out the same without them
+# (424 cells of the slice, runs/cells-01-growth.rst)
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers 100 -sink_clustering_size 8 \
-  -sink_clustering_max_diameter 100 -balance_levels
+  -sink_clustering_max_diameter 100 -balance_levels -dont_use_dummy_load
 export HOLD_SLACK_MARGIN = 0.05
 # Placement estimates read the long configuration paths 0.4 to 0.7 ns better than global route did, and the
 # routed slice read 0.6 ns worse than global route again (-0.845 ns extracted against -0.216 ns, run slice-25)

@@ -144,7 +144,8 @@ dict for {group iterms} $groups {
   puts "clock_trunk: tap $group, [llength $iterms] sinks, fed by [$feed getName]"
 }
 
-# The tree is built below the taps and behind every clock gate, and on apb_clk from its pin
+# The tree is built below the taps and behind every clock gate, and on apb_clk from its pin, without dummy loads
+# (they only add capacitance to leaf buffers; runs/cells-01-growth.rst)
 set gated {}
 foreach inst [$block getInsts] {
   set gclk [$inst findITerm GCLK]
@@ -156,6 +157,6 @@ set apb_net [[[$block findBTerm apb_clk] getNet] getName]
 set tap_nets [lmap tap [dict values $::clock_taps] {[[$tap findITerm X] getNet] getName}]
 set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets \
   -distance_between_buffers $::env(CTS_BUF_DISTANCE) -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
-  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) -balance_levels \
+  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) -balance_levels -dont_use_dummy_load \
   -clk_nets [join [concat $tap_nets $gated [list $apb_net]]]]
 puts "clock_trunk: tree built on [llength $tap_nets] taps, [llength $gated] gated nets and $apb_net"
