@@ -167,6 +167,8 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_route.tcl
 export ANTENNA_DIODE = sg13g2_antennanp
 export GRT_METAL3_ADJUSTMENT = 0.3
 export SLICE_DIODE_REACH = 300
+# A slice input's diode stands two rows off the slice's edge, and legalisation moves it a few microns
+export SLICE_DIODE_NEAR = 50
 # A frame input's port buffer stands a fraction of a micron off its slice pin, and the jog between them falls
 # in the gcell that the slice's edge blocks, so each slice keeps two gcells of overflow 1 that global routing
 # cannot remove (runs top-15 to top-17); the router takes those on, and what it leaves is reported

@@ -8,8 +8,11 @@ set block [ord::get_db_block]
 # The last repair sources this hook again, and repair puts in new gates after the diodes: a buffer that the
 # repair at global route put on a net that only a slice's output drives had no diode, and the strict deck read
 # its input at a ratio of 239.9 (wire8569, run top-22). So each pin and each gate gets its diode once: a slice
-# input whose net has a diode already, and a gate with a diode of its net within DIODE_NEAR um, are skipped,
-# and new diodes are numbered on from the last.
+# input with a diode of its net within SLICE_DIODE_NEAR um, and a gate of a net that has a diode for each of its
+# gates, are skipped, and new diodes are numbered on from the last. A diode protects only the wire that joins it
+# on the layers built so far: one net fed two slices' pins 1,187 um apart, the diode beside the first pin was
+# taken for both, and the strict deck read the second pin's input buffer at a ratio of 232.3 from Metal4
+# (u_slice3/input4652 on cfg_wdata[17], run top-32).
 set diode_master [[ord::get_db] findMaster $::env(ANTENNA_DIODE)]
 if {$diode_master eq "NULL"} {
   error "slice_diodes: no master $::env(ANTENNA_DIODE)"
@@ -80,7 +83,14 @@ foreach inst [$block getInsts] {
         incr skipped
         continue
       }
-      if {[llength [slice_net_diodes $net]] > 0} {
+      set near 0
+      foreach diode [slice_net_diodes $net] {
+        lassign [$diode getLocation] diode_x diode_y
+        if {abs($diode_x - $x) + abs($diode_y - $y) <= $::env(SLICE_DIODE_NEAR) * 1000} {
+          set near 1
+        }
+      }
+      if {$near} {
         continue
       }
 
