@@ -19,16 +19,16 @@ ete_top,bench_latency_cycles,14
 ete_top,bench_slice_mpps,23.002
 ete_top,bench_workload_from_ns,12458
 ete_top,bench_workload_to_ns,31458.8
-ete_top,cell_area_um2,501547
+ete_top,cell_area_um2,499740
 ete_top,core_area_um2,9.42545e+06
 ete_top,die_area_um2,9.61556e+06
-ete_top,excepted_endpoints,352
+ete_top,excepted_endpoints,348
 ete_top,exceptions,10
-ete_top,hold_slack_ns,0.050035
+ete_top,hold_slack_ns,0.049526
 ete_top,max_delays_ns,12.695
 ete_top,period_ns,8.695
-ete_top,power_mw,114.994
-ete_top,setup_slack_ns,0.690754
+ete_top,power_mw,113.881
+ete_top,setup_slack_ns,0.161636
 ete_top,synth_cells,17899
-ete_top,timed_endpoints,21890
-ete_top,wire_length_um,3.30583e+06
+ete_top,timed_endpoints,21888
+ete_top,wire_length_um,3.28403e+06
