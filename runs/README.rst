@@ -67,10 +67,11 @@ setup and hold figures of slice-23, slice-24 and top-10 are ``signoff run``'s ow
 are the flow's reports in its implementation constraints, where scan enable is left free.
 
 ``ete_top_6_final.png`` and ``ete_slice_6_final.png`` show the routed top and slice of the clean checkout at the
-freeze outline (runs top-31 and slice-35). ``ete_top_3_place.png`` shows the placed top of run top-31: the membership
+freeze outline (runs top-35 and slice-39, drawn from the same databases of runs top-33 and slice-37, which those
+runs reproduced). ``ete_top_3_place.png`` shows the placed top of run top-35 (top-33): the membership
 banks in two columns at the west, the gaps between the columns free of cells beside the banks, with the APB slave,
 registers and counters in the band between the pairs, the spine along the north edge and the four slice abstracts
-under it. ``ete_slice_3_place.png`` shows the placed slice of run slice-35: the translation macros standing side by
+under it. ``ete_slice_3_place.png`` shows the placed slice of run slice-35 (the same placement as slice-39): the translation macros standing side by
 side at the west under the parser band, their pins facing the channel between them, and the logic filling the rest of
 the column. Macros are blue, registers orange, buffers green and other logic grey; ``make slice-picture
 PICTURE_STAGE=...`` draws them.

@@ -271,11 +271,35 @@ first round of the top's last repair began at -0.027 ns and its routing took the
 corners, and four-state, scan shift, the strip check, the views, port check 1 and the failing cases had passed;
 port check 2 was still running and is not in this record.
 
+The slices' clock pins at the top (run top-33)
+----------------------------------------------
+
+In the hand-off views the four slices' ``core_clk`` pins arrive 0.227 ns apart at the slow corner in top-33, against
+0.032 ns in top-31. The tree step had left them 0.056 ns apart (4.383 to 4.439 ns with the slice view's latency,
+``clock_groups.rpt``), since the taps are balanced once, after the tree, on placement estimates. We read the routed
+path to each pin on sign-off's extracted parasitics of both runs at the slow corner (OpenSTA, scratch script outside
+the repository; the arrivals carry the SDC's 5% derate, so they lie 5% above the views' figures)::
+
+  Pin                 top-31     top-33
+  u_slice0/core_clk   2.717      2.589
+  u_slice1/core_clk   2.686      2.695
+  u_slice2/core_clk   2.697      2.774
+  u_slice3/core_clk   2.720      2.827
+
+The trunk is built alike in both runs (the same nine ``buf_16`` stages on nets of the same length) and reaches slice
+0's tap at the same time (5.750 and 5.751 ns). Two things differ. Slice 0's delay chain has one ``buf_2`` fewer in
+top-33 (0.936 ns against 1.074 ns): the tree step left it 0.078 ns short of its goal, since ``clock_balance.tcl``
+adds a cell only where the step that it has learnt fits within the shortfall plus 0.02 ns. And the four trunk
+stages east of slice 0 took 1.150 ns against 1.054 ns, the last two 0.05 ns more each; the stage that feeds slices
+2 and 3 drove 0.357 pF against 0.247 pF on a net of the same 1,249 um. Balancing the taps again on the routed
+trunk, or on global-route parasitics, has not been tried. Port skew (0.320 ns of 0.5 ns) and flat timing
+passed with the spread.
+
 Not checked
 -----------
 
-The over-sized repair counted above has not been removed. The dummy loads were removed only on the branch ``next``
-(above), and the clean checkout of 3e091da keeps them. The tree
+The over-sized repair counted above has not been removed. The dummy loads are gone on the main line since the
+branch ``next`` was merged (854977f), and the clean checkout of 3e091da keeps them. The tree
 trials ran from a script outside the repository on the placed database, and were not legalised, repaired for
 setup or routed, and their clock slew was not measured. The slack figures are the flow's and not sign-off's: they
 read the flow's SDC, with ``scan_en`` and ``scan_mode`` free, and the top's fast corner reads the same parasitics

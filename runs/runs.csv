@@ -87,3 +87,6 @@ top-33,ete_top,rtl 21349dd,6_final (eco in two rounds; no clock dummy loads; a d
 slice-38,ete_slice,rtl ee63745,6_final (eco; clean checkout at 6e98e08; identical to slice-35),0.037,0.0,0.024,0,0,547459,22395,top-12-eco-rounds.rst
 top-34,ete_top,rtl 21349dd,5_1_grt,0.121,0.0,-0.432,0,,,,top-12-eco-rounds.rst
 top-34,ete_top,rtl 21349dd,6_final (eco in two rounds; clean checkout at 6e98e08; identical to top-31),0.691,0.0,0.050,0,0,501547,25707,top-12-eco-rounds.rst
+slice-39,ete_slice,rtl ee63745,6_final (eco; no clock dummy loads; clean checkout at 82d3989; identical to slice-37),0.024,0.0,0.047,0,0,544585,21935,top-12-eco-rounds.rst
+top-35,ete_top,rtl 21349dd,5_1_grt,0.035,0.0,-0.663,0,,,,top-12-eco-rounds.rst
+top-35,ete_top,rtl 21349dd,6_final (eco in two rounds; no clock dummy loads; a diode at each slice input; clean checkout at 82d3989; identical to top-33),0.162,0.0,0.050,0,0,499740,25637,top-12-eco-rounds.rst

@@ -225,3 +225,33 @@ both inside a slice), the strict antenna deck (no gate input at a ratio of 200 o
 four-state, the strip check, the views, both port checks and every failing case. ``make signoff`` printed MAKE
 SIGNOFF FAIL on the top's ``record`` item (``runs/top-31-make-signoff.txt``); ``signoff run --record`` at the top on
 the same build with nothing rebuilt then wrote this run's figures (``runs/top-31-signoff.txt``).
+
+Clean checkouts at 6e98e08 and 82d3989 (runs slice-38 and top-34, slice-39 and top-35)
+-------------------------------------------------------------------------------------
+
+Two fresh clones ran ``make signoff`` side by side with empty build folders (NUM_CORES = 8), each at a commit whose
+``runs/signoff.csv`` held the figures of the build that it was expected to reproduce:
+
+- 6e98e08, the main line with clock dummy loads, 01:57 to 05:54 UTC (``runs/top-34-make-signoff.txt``). Its final
+  DEFs are byte for byte those of slice-35 and top-31, and its figures those of ``runs/top-31-signoff.txt``.
+- 82d3989, the main line with the branch ``next`` merged (854977f: no clock dummy loads, a diode within 50 um of
+  each slice input) and top-33's figures recorded (``runs/top-33-signoff.txt``), from 02:45 UTC
+  (``runs/top-35-make-signoff.txt``). Its final DEFs are byte for byte those of slice-37 and top-33.
+
+The top's last repair in top-35, as in top-33:
+
+=====================================  ===============  ===============
+Stage                                  setup WNS (ns)   hold WNS (ns)
+=====================================  ===============  ===============
+global route (flow's estimates)        +0.035           -0.663
+round 1, before repair (extracted)     -0.027           -0.474
+round 1, after repair (estimated)      +0.197           +0.029
+round 1, after routing                 -0.001           +0.037
+round 2, before (extracted)            -0.001           +0.037
+round 2, repair and 5 delay cells      +0.514           +0.050
+round 2, after routing                 +0.162           +0.050
+sign-off                               +0.162           +0.050
+=====================================  ===============  ===============
+
+Both rounds lost most of what the repair had gained once the changed nets were routed again (0.198 ns and
+0.352 ns), against a gain of 0.073 ns and a loss of 0.048 ns in top-31. Which paths moved has not been read.

@@ -8,20 +8,20 @@ tag stack at line rate while the frame streams from the buffer manager (north) t
 hardened once and placed four times; the design holds 16 SRAM macros. The same RTL is synthesized on sky130 as the
 reference.
 
-![Routed top level at the outline of RTL freeze: membership banks at the west, the spine along the north edge, four slices (run top-31)](runs/ete_top_6_final.png)
+![Routed top level at the outline of RTL freeze: membership banks at the west, the spine along the north edge, four slices (run top-35)](runs/ete_top_6_final.png)
 
-**The design is not signed off.** `make signoff` ran from a clean checkout of commit 3e091da with an empty build
-folder (runs slice-35 and top-31). The slice is signed off: `signoff run` gives SIGNOFF PASS for `ete_slice` with all
-29 of its checks. The top passes every check of `signoff run` but one: setup (+0.691 ns), hold (+0.050 ns), clock
-slew (79 ps against 150 ps), port skew, every electrical limit, DRC, LVS, IR drop, antennas, macros, crossings,
-equivalence, levels and the function checks. Its `goals` check cannot pass as locked: the aspect-ratio goal names a
-figure (`width_um`) that sign-off does not measure, so the top ends SIGNOFF OPEN and not SIGNOFF PASS. Every one of
-our own checks passed in that run: flat timing across both levels in both modes at both corners, the strict antenna
-deck, the strip check, scan shift, four-state, both port checks and every failing case. `make signoff` itself printed
-MAKE SIGNOFF FAIL, because the top's `record` check compared the run's setup slack with the figures of the run before
-(+0.424 ns) and found it 0.267 ns better; the figures were then recorded at both levels on the same build with nothing
-rebuilt (`runs/top-31-signoff.txt`). Every open item is in `signoff/pending` and below. Figures come from the runs
-that the tables name (`runs/runs.csv`); the records in `runs/` give the commits.
+**The design is not signed off.** `make signoff` ran from a clean checkout of commit 82d3989 with an empty build
+folder (runs slice-39 and top-35) and printed MAKE SIGNOFF OPEN: every item passed but the top's sign-off, which is
+open only on the locked goal. The slice is signed off: `signoff run` gives SIGNOFF PASS for `ete_slice` with all 29
+of its checks. The top passes every check of `signoff run` but one: setup (+0.162 ns), hold (+0.050 ns), clock slew
+(60 ps against 150 ps), port skew, every electrical limit, DRC, LVS, IR drop, antennas, macros, crossings,
+equivalence, levels, the function checks and `record` (the run's figures against those in `runs/signoff.csv`). Its
+`goals` check cannot pass as locked: the aspect-ratio goal names a figure (`width_um`) that sign-off does not
+measure, so the top ends SIGNOFF OPEN and not SIGNOFF PASS. Every one of our own checks passed in that run: flat
+timing across both levels in both modes at both corners, the strict antenna deck, the strip check, scan shift,
+four-state, both port checks and every failing case (`runs/top-35-make-signoff.txt`). Every open item is in
+`signoff/pending` and below. Figures come from the runs that the tables name (`runs/runs.csv`); the records in
+`runs/` give the commits.
 
 **RTL freeze.** The RTL is frozen at commit 21349dd, with the slice's RTL at ee63745. Any later change to `rtl/`
 needs a reason from a report, a review or a failing test. The layouts use the outline that the specification derives
@@ -31,61 +31,62 @@ at RTL freeze (Floorplan, Die outline at RTL freeze): 6497 um by 1480 um, with s
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at the slow corner (1.08 V, 125 C), 5% OCV, 260 ps uncertainty | 8.695 ns (115 MHz) | slice: +0.037 ns; top: +0.691 ns | slice-35, top-31 |
-| Hold at the fast corner, 50 ps uncertainty | no negative slack | slice: +0.024 ns; top: +0.050 ns | slice-35, top-31 |
-| APB clock, asynchronous to the core | 20 ns (50 MHz) | met; every crossing passes | top-31 |
+| Core clock at the slow corner (1.08 V, 125 C), 5% OCV, 260 ps uncertainty | 8.695 ns (115 MHz) | slice: +0.024 ns; top: +0.162 ns | slice-39, top-35 |
+| Hold at the fast corner, 50 ps uncertainty | no negative slack | slice: +0.047 ns; top: +0.050 ns | slice-39, top-35 |
+| APB clock, asynchronous to the core | 20 ns (50 MHz) | met; every crossing passes | top-35 |
 | Sustained rate per slice, 60-byte frames with PUSH 2 | at least 23 Mpps | 23.0 Mpps | bench `workload` |
 | First beat in to first beat out, no bank contention | at most 14 cycles | 14 | bench `latency` |
-| Outline | strip of about 4.5:1; 9.40 to 9.85 mm2 | 6497 um by 1480 um (4.39:1), 9.616 mm2 | top-31 |
-| Utilization of the strip | 53% | 54.0% of the 9.425 mm2 core | strip check, slice-35 and top-31 |
-| Channels between slices | at most 40 um | 39.04 to 39.52 um (slices on the site grid) | strip check, top-31 |
-| Layers | Metal1 to TopMetal1, no TopMetal2 | no TopMetal2 or TopVia2 in either GDS | strip check, slice-35 and top-31 |
-| Static IR drop per rail | 3% (1.5% per level) | slice: 0.12% VDD, 0.08% VSS; top: 1.33% VDD, 1.14% VSS, fed only at the assumed TopMetal2 crossings | slice-35, top-31 |
-| Clock slew at the typical corner | 150 ps | slice: 113 ps; top: 79 ps | slice-35, top-31 |
-| Electrical limits (slew, capacitance, fanout) | Liberty's and the SDC's | met at both levels (the top's worst capacitance 286.2 fF of 300 fF) | slice-35, top-31 |
-| Cells per slice (estimate) | about 17,000 | 22,395 placed | slice-35 |
-| All placed cells (estimate) | about 82,000 | 115,287 placed (25,707 in the top, 4 x 22,395) | top-31 |
-| Port check 1: sky130 netlist equivalent to IHP's | proved | proved at both levels; every planted fault found | `make port-equiv`, clean checkout at 3e091da |
-| Port check 2: same output streams and cycles | identical | identical: 1,852 `bm` and 2,315 `mac` beats per slice, the last in cycle 3,646 | `make port-sim`, clean checkout at 3e091da |
-| Antennas across the slices' edge (the kit's deck made stricter) | no ratio over 220 | none over 200 | `make antenna-strict`, top-31 |
-| Flat timing across the levels | no negative slack | met in both modes at both corners (setup +0.037 ns, hold +0.024 ns, both inside a slice) | flat timing, slice-35 and top-31 |
-| Sign-off (`signoff run`) | SIGNOFF PASS at both levels | slice: SIGNOFF PASS (29 checks); top: SIGNOFF OPEN (every check passed but `goals`, which the locked formula keeps from being read) | slice-35, top-31 |
+| Outline | strip of about 4.5:1; 9.40 to 9.85 mm2 | 6497 um by 1480 um (4.39:1), 9.616 mm2 | top-35 |
+| Utilization of the strip | 53% | 53.9% of the 9.425 mm2 core | strip check, slice-39 and top-35 |
+| Channels between slices | at most 40 um | 39.04 to 39.52 um (slices on the site grid) | strip check, top-35 |
+| Layers | Metal1 to TopMetal1, no TopMetal2 | no TopMetal2 or TopVia2 in either GDS | strip check, slice-39 and top-35 |
+| Static IR drop per rail | 3% (1.5% per level) | slice: 0.12% VDD, 0.09% VSS; top: 1.33% VDD, 1.14% VSS, fed only at the assumed TopMetal2 crossings | slice-39, top-35 |
+| Clock slew at the typical corner | 150 ps | slice: 97 ps; top: 60 ps | slice-39, top-35 |
+| Electrical limits (slew, capacitance, fanout) | Liberty's and the SDC's | met at both levels (the top's largest share of a capacitance limit: 25.9 fF of 64 fF at a bank's data output) | slice-39, top-35 |
+| Cells per slice (estimate) | about 17,000 | 21,935 placed | slice-39 |
+| All placed cells (estimate) | about 82,000 | 113,377 placed (25,637 in the top, 4 x 21,935) | top-35 |
+| Port check 1: sky130 netlist equivalent to IHP's | proved | proved at both levels; every planted fault found | `make port-equiv`, clean checkout at 82d3989 |
+| Port check 2: same output streams and cycles | identical | identical: 1,852 `bm` and 2,315 `mac` beats per slice, the last in cycle 3,646 | `make port-sim`, clean checkout at 82d3989 |
+| Antennas across the slices' edge (the kit's deck made stricter) | no ratio over 220 | none over 220; four inputs inside the slices' translation macros at 200.1 | `make antenna-strict`, top-35 |
+| Flat timing across the levels | no negative slack | met in both modes at both corners (setup +0.162 ns, hold +0.047 ns) | flat timing, slice-39 and top-35 |
+| Sign-off (`signoff run`) | SIGNOFF PASS at both levels | slice: SIGNOFF PASS (29 checks); top: SIGNOFF OPEN (every check passed but `goals`, which the locked formula keeps from being read) | slice-39, top-35 |
 
 `OUT_FIFO_DEPTH` is 2, the value of the accepted range 2 to 8 that comes nearest the cell estimate. The cell counts
 stay above the estimates, and `runs/cells-01-growth.rst` says why: synthesis gives 81,851 cells, and the design-rule
 repair under the Liberty's fanout limit of 8, the clock trees, port buffers, tie cells, antenna diodes and hold
-buffers add the rest; the logic itself never grows. In run top-31 the strip's 115,287 placed cells are 76,154
-registers, clock gates and logic cells, 18,927 design-rule repair buffers, 11,187 clock-network cells (1,818 of them
-dummy loads), 3,113 port buffers, 2,548 tie cells, 1,733 antenna diodes, 1,510 hold buffers, 46 setup repair buffers
-and 69 other cells (counted by `flow/common/cell_classes.tcl` on the final databases). The slice has 4,983 registers against the 4,400 planned.
+buffers add the rest; the logic itself never grows. In run top-35 the strip's 113,377 placed cells are 76,154
+registers, clock gates and logic cells, 18,870 design-rule repair buffers, 9,353 clock-network cells (no dummy
+loads), 3,113 port buffers, 2,548 tie cells, 1,697 antenna diodes, 1,574 hold buffers, 62 setup repair buffers and
+6 other cells (counted by `flow/common/cell_classes.tcl` on the final databases).
+The slice has 4,983 registers against the 4,400 planned.
 
 ## What is open
 
 - Goals: the locked aspect-ratio goal reads `width_um / height_um`, which sign-off does not measure (it measures
   `die_width_um` and `die_height_um`), so the goal errors. The die is 4.39:1, inside 4.2 to 4.8. The limit's formula
   needs the `die_` prefix; it stays in `signoff/pending`, and with it the top cannot reach SIGNOFF PASS.
-- The clean checkout's `make signoff` printed MAKE SIGNOFF FAIL (`runs/top-31-make-signoff.txt`): besides the goal,
-  the top's `record` check failed, since the fixes of this run moved its setup slack from the recorded +0.424 ns to
-  +0.691 ns, more than 2% of the period. `signoff run --record` then ran at both levels on the same build with nothing
-  rebuilt (`runs/top-31-signoff.txt`), and `runs/signoff.csv` holds this run's figures. A `make signoff` at the
-  commit that holds them has not run.
-- Clock dummy loads (1,818 cells of the strip in top-31) serve no function. Removing them
-  (`-dont_use_dummy_load`) ran in a second clean checkout (commit db6b7b1 on the branch `next`, runs slice-36 and
-  top-32): 113,205 placed cells, the slice SIGNOFF PASS with its recorded figures (setup +0.024 ns, hold +0.047 ns,
-  clock slew 97 ps), the top passing every check of `signoff run` but `goals` and `record` (setup +0.420 ns, hold
-  +0.049 ns, clock slew 61 ps), flat timing met. Its strict antenna deck failed on one slice input
-  (`u_slice3/input4652` on `cfg_wdata[17]`, ratio 232.3 from Metal4): the diodes across the slices' edge took one
-  diode on a net for every slice pin on it, and this net fed slices 2 and 3 with the diode beside slice 2. With the
-  fix (a diode within 50 um of each pin, 2664ba8 on `next`), a third clean checkout (runs slice-37 and top-33) gave
-  the slice SIGNOFF PASS, the top every check of `signoff run` but `goals` and `record` (setup +0.162 ns, hold
-  +0.050 ns), 113,377 placed cells, and the strict antenna deck passed; flat timing, four-state, scan shift, the strip check,
-  the views, port check 1 and the failing cases passed as well, and port check 2 had not ended when this was written (`runs/top-33-make-signoff.txt`, `runs/cells-01-growth.rst`). `next` is not the main line yet: its
-  setup margin at the top is 0.53 ns below top-31's, and its own checks and records are not complete.
+- The clock trees carry no dummy loads since commit db6b7b1 (`-dont_use_dummy_load` at both levels), and a
+  protection diode stands within 50 um of each slice input since commit 2664ba8. With dummy loads, a clean checkout of
+  6e98e08 (runs slice-38 and top-34, byte for byte the layouts of slice-35 and top-31) also printed MAKE SIGNOFF
+  OPEN, open only on the goal, with 115,287 placed cells against 113,377 now and top setup of +0.691 ns
+  (`runs/top-34-make-signoff.txt`).
+  At the top, the four slices' clock pins now arrive 0.227 ns apart at the slow corner (0.032 ns in top-31; the
+  hand-off views). The taps are balanced once, after the tree, on placement estimates, where they stood 0.056 ns
+  apart. Slice 0's delay chain got one cell fewer there than in top-31 (0.14 ns less), and routed, the trunk east
+  of slice 0 came out 0.10 ns slower (its stage that feeds slices 2 and 3 drove 0.357 pF against 0.247 pF on a net
+  of the same 1,249 um; `runs/cells-01-growth.rst`). Balancing the taps again on the routed trunk has not been
+  tried. Port skew (0.320 ns of 0.5 ns) and flat timing pass with it.
+- The top's setup margin (+0.162 ns) is 0.53 ns below that of top-31: each round of the last repair lost most of
+  its gain when the changed nets were routed again (+0.197 ns back to -0.001 ns, then +0.514 ns to +0.162 ns), and
+  which paths moved has not been read (`runs/top-12-eco-rounds.rst`). The main line still takes these trees, since
+  the dummy loads serve no function and the diode at each slice input mends a fault that top-31 passed only because
+  its repair had buffered those nets differently (`runs/cells-01-growth.rst`).
 - Over-sized repair (hold buffers with slack to spare, port buffers behind hold buffers, design-rule buffers whose
   driver could take their loads) is not removed (`runs/cells-01-growth.rst`).
-- The slice's setup margin is +0.037 ns and its hold +0.024 ns.
+- The slice's setup margin is +0.024 ns at the slow corner (its hold +0.047 ns).
 - Not run: the kit's extra DRC rules and density rules at the top (`extra_rules = false`, as a release of over
-  10,000 cells runs it).
+  10,000 cells runs it). A trial with the extra rules on top-31's GDS (not committed) ended four of their six parts
+  with no marker; the front-end and latch-up parts had not ended after 2 hours 45 minutes (`doc/integration.rst`).
 - The slices' pitch of 1187.84 um is not a whole number of 0.48 um sites, so slices 1 and 2 sit 0.16 um and
   0.32 um off the straps' phase; their straps still overlap the top's (specification, Die outline at RTL freeze).
 - Release 1.0 has not been made: it needs SIGNOFF PASS at both levels, and the locked goal keeps the top from it.
@@ -101,7 +102,7 @@ from this repository:
   SPEF at each corner, and SDC of the `func` and `shift` modes standing alone; none of them is committed;
 - the integration notes (`doc/integration.rst`: outline and pins, power and the assumed TopMetal2 grid, clocks and
   resets, scan, port budgets and what sign-off left out) and the verification record (`doc/verification.rst`), both
-  brought to the clean checkout at 3e091da (runs slice-35 and top-31);
+  brought to the clean checkout at 82d3989 (runs slice-39 and top-35);
 - the known open items, listed above and in `signoff/pending`.
 
 ## Repository
