@@ -235,8 +235,9 @@ Two fresh clones ran ``make signoff`` side by side with empty build folders (NUM
 - 6e98e08, the main line with clock dummy loads, 01:57 to 05:54 UTC (``runs/top-34-make-signoff.txt``). Its final
   DEFs are byte for byte those of slice-35 and top-31, and its figures those of ``runs/top-31-signoff.txt``.
 - 82d3989, the main line with the branch ``next`` merged (854977f: no clock dummy loads, a diode within 50 um of
-  each slice input) and top-33's figures recorded (``runs/top-33-signoff.txt``), from 02:45 UTC
-  (``runs/top-35-make-signoff.txt``). Its final DEFs are byte for byte those of slice-37 and top-33.
+  each slice input) and top-33's figures recorded (``runs/top-33-signoff.txt``), 02:45 to 07:00 UTC
+  (``runs/top-35-make-signoff.txt``). Its slice rows in ``runs/signoff.csv`` were still slice-35's, within 2% of
+  slice-37's; the next commit (dfa3ca5) wrote slice-37's. Its final DEFs are byte for byte those of slice-37 and top-33.
 
 The top's last repair in top-35, as in top-33:
 
