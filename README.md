@@ -42,7 +42,7 @@ at RTL freeze (Floorplan, Die outline at RTL freeze): 6497 um by 1480 um, with s
 | Layers | Metal1 to TopMetal1, no TopMetal2 | no TopMetal2 or TopVia2 in either GDS | strip check, slice-39 and top-35 |
 | Static IR drop per rail | 3% (1.5% per level) | slice: 0.12% VDD, 0.09% VSS; top: 1.33% VDD, 1.14% VSS, fed only at the assumed TopMetal2 crossings | slice-39, top-35 |
 | Clock slew at the typical corner | 150 ps | slice: 97 ps; top: 60 ps | slice-39, top-35 |
-| Electrical limits (slew, capacitance, fanout) | Liberty's and the SDC's | met at both levels (the top's largest share of a capacitance limit: 25.9 fF of 64 fF at a bank's data output) | slice-39, top-35 |
+| Electrical limits (slew, capacitance, fanout) | Liberty's and the SDC's | met at both levels (the top's worst capacitance as sign-off reports it: 25.9 fF of 64 fF at a bank's data output) | slice-39, top-35 |
 | Cells per slice (estimate) | about 17,000 | 21,935 placed | slice-39 |
 | All placed cells (estimate) | about 82,000 | 113,377 placed (25,637 in the top, 4 x 21,935) | top-35 |
 | Port check 1: sky130 netlist equivalent to IHP's | proved | proved at both levels; every planted fault found | `make port-equiv`, clean checkout at 82d3989 |
