@@ -85,7 +85,7 @@ The slice has 4,983 registers against the 4,400 planned.
   driver could take their loads) is not removed (`runs/cells-01-growth.rst`).
 - The slice's setup margin is +0.024 ns at the slow corner (its hold +0.047 ns).
 - Not run: the kit's extra DRC rules and density rules at the top (`extra_rules = false`, as a release of over
-  10,000 cells runs it). A trial with the extra rules on top-31's GDS (not committed) ended four of their six parts
+  10,000 cells leaves them out). A trial with the extra rules on top-31's GDS (not committed) ended four of their six parts
   with no marker; the front-end and latch-up parts had not ended after 2 hours 45 minutes (`doc/integration.rst`).
 - The slices' pitch of 1187.84 um is not a whole number of 0.48 um sites, so slices 1 and 2 sit 0.16 um and
   0.32 um off the straps' phase; their straps still overlap the top's (specification, Die outline at RTL freeze).
