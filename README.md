@@ -74,8 +74,16 @@ The slice has 4,983 registers against the 4,400 planned.
   hand-off views). The taps are balanced once, after the tree, on placement estimates, where they stood 0.056 ns
   apart. Slice 0's delay chain got one cell fewer there than in top-31 (0.14 ns less), and routed, the trunk east
   of slice 0 came out 0.10 ns slower (its stage that feeds slices 2 and 3 drove 0.357 pF against 0.247 pF on a net
-  of the same 1,249 um; `runs/cells-01-growth.rst`). Balancing the taps again on the routed trunk has not been
-  tried. Port skew (0.320 ns of 0.5 ns) and flat timing pass with it.
+  of the same 1,249 um; `runs/cells-01-growth.rst`). Port skew (0.320 ns of 0.5 ns) and flat timing pass with it.
+  The branch `tapbal` balances the taps again on the extraction in the first round of the last repair. Its clean
+  checkout at c7a7e46 (runs slice-40 and top-36) brought the slices' pins to 0.042 ns apart at the slow corner
+  (0.098 ns at the fast one, in flat timing) and the top's setup to +0.191 ns, and printed MAKE SIGNOFF FAIL: one
+  scan net broke the antenna rule at the top (a Metal2 ratio of 354 against 200) after three rounds of diodes, each
+  joined to the net by a higher metal. The branch's next commit (1fb668b) splits such a net with a buffer; applied to
+  top-36's build by a scratch driver (run top-37, no clean checkout), sign-off then passed every check but the locked
+  goal and `record` (352 excepted endpoints against the 348 recorded; four new diodes), and the strict antenna deck
+  and flat timing passed (`runs/top-13-tap-balance.rst`). The main line takes the branch once a clean checkout of it
+  passes; that run has not been made.
 - The top's setup margin (+0.162 ns) is 0.53 ns below that of top-31: each round of the last repair lost most of
   its gain when the changed nets were routed again (+0.197 ns back to -0.001 ns, then +0.514 ns to +0.162 ns), and
   which paths moved has not been read (`runs/top-12-eco-rounds.rst`). The main line still takes these trees, since
