@@ -81,7 +81,7 @@ The slice has 4,983 registers against the 4,400 planned.
   scan net broke the antenna rule at the top (a Metal2 ratio of 354 against 200) after three rounds of diodes, each
   joined to the net by a higher metal. The branch's next commit (1fb668b) splits such a net with a buffer; applied to
   top-36's build by a scratch driver (run top-37, no clean checkout), sign-off then passed every check but the locked
-  goal and `record` (352 excepted endpoints against the 348 recorded; four new diodes), and the strict antenna deck
+  goal and `record` (352 excepted endpoints against the 348 recorded), and the strict antenna deck
   and flat timing passed (`runs/top-13-tap-balance.rst`). The main line takes the branch once a clean checkout of it
   passes; that run has not been made.
 - The top's setup margin (+0.162 ns) is 0.53 ns below that of top-31: each round of the last repair lost most of
