@@ -200,6 +200,11 @@ if {$eco_round > 1 || $upsized > 0} {
   }
 }
 global_route -start_incremental
+# A design's own pass before the repair, in the first round (ECO_CLOCK_BALANCE_TCL), such as the top's tap delays
+# balanced again on the extraction, so that the repair sees the clocks as they will be routed
+if {$eco_round == 1 && [env_var_exists_and_non_empty ECO_CLOCK_BALANCE_TCL]} {
+  source $::env(ECO_CLOCK_BALANCE_TCL)
+}
 # ECO_DESIGN_ANY_CELL = 1 lets design-rule repair change a cell's footprint and add buffers. In the top, two
 # drivers read 305 and 309 fF once routed, a buf_1 and an inv_1 whose footprint has no stronger cell (run top-21).
 set design_args [expr {[env_var_equals ECO_DESIGN_ANY_CELL 1] ? {} : {-match_cell_footprint}}]

@@ -12,51 +12,8 @@ if {[env_var_exists_and_non_empty CLOCK_SPLIT_SLEW]} {
   source $::env(FLOW_DIR)/clock_split.tcl
 }
 
-set view_latency 0.0
-foreach lib $::env(SLOW_LIB_FILES) {
-  if {[string match *$::env(SLICE)_slow.lib $lib]} {
-    set text [read [set file [open $lib]]]
-    close $file
-    regexp {timing_type : min_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $text -> least
-    regexp {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $text -> most
-    set view_latency [expr {($least + $most) / 2}]
-  }
-}
-if {$view_latency == 0.0} {
-  error "clock_balance: no clock tree path in the slice's slow view"
-}
-
-# Clock sinks below a net, through buffers and clock gates
-proc ::clock_sinks {net} {
-  set sinks {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    set gclk [$inst findITerm GCLK]
-    if {$gclk ne "NULL"} {
-      lappend sinks {*}[::clock_sinks [$gclk getNet]]
-    } elseif {[regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]]} {
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend sinks {*}[::clock_sinks [$output getNet]]
-        }
-      }
-    } else {
-      lappend sinks "[$inst getName]/[[$iterm getMTerm] getName]"
-    }
-  }
-  return $sinks
-}
-
-proc ::group_latency {sinks offset} {
-  set sum 0.0
-  foreach name $sinks {
-    set sum [expr {$sum + [get_property [sta::find_pin $name] arrival_max_rise]}]
-  }
-  return [expr {$sum / [llength $sinks] + $offset}]
-}
+source $::env(FLOW_DIR)/clock_groups.tcl
+set view_latency [slice_view_latency]
 
 set sinks {}
 set offsets {}

@@ -140,6 +140,9 @@ export HOLD_SLACK_MARGIN = 0.05
 export SETUP_SLACK_MARGIN = 0.5
 # Design-rule repair in the last repair may change footprints and buffer (flow/common/eco.tcl)
 export ECO_DESIGN_ANY_CELL = 1
+# The taps' delay cells balanced again on the extraction before the last repair, with buf_2 as the step
+export ECO_CLOCK_BALANCE_TCL = $(FLOW_DIR)/eco_clock_balance.tcl
+export ECO_CLOCK_BALANCE_CELL = sg13g2_buf_2
 # Diodes beside the gates that the last repair puts on nets that a slice drives
 export ECO_POST_REPAIR_TCL = $(FLOW_DIR)/slice_diodes.tcl
 # Port budgets counted again on the extracted wires before the last repair (flow/common/eco.tcl)
