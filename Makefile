@@ -48,12 +48,13 @@ slice_eco = flow/common/eco.tcl flow/common/extract.tcl
 slice_final =
 slice_views = flow/common/abstract.tcl flow/common/extract.tcl
 top_synth = $(TOP_RTL) flow/ete_top/config.mk sdc/ete_top_flow.sdc sdc/ete_top_ports.tcl build/ete_slice/stamps/views.done
-top_floorplan = $(COMMON) flow/common/scan_replace.tcl $(filter-out %/targets.tcl,$(wildcard flow/ete_top/*.tcl))
+top_floorplan = $(COMMON) flow/common/scan_replace.tcl \
+  $(filter-out %/targets.tcl %/eco_clock_balance.tcl,$(wildcard flow/ete_top/*.tcl))
 top_place = flow/common/scan_stitch.tcl flow/common/ties.tcl flow/common/resize.tcl flow/common/place.tcl
 top_cts = flow/common/cts.tcl
 top_grt = flow/common/fastroute.tcl flow/common/route.tcl flow/common/grt_repair.tcl
 top_route =
-top_eco = flow/common/eco.tcl flow/common/extract.tcl
+top_eco = flow/common/eco.tcl flow/common/extract.tcl flow/ete_top/eco_clock_balance.tcl
 top_final =
 
 .PHONY: FORCE
