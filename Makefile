@@ -44,7 +44,7 @@ slice_place = flow/common/scan_stitch.tcl flow/common/ties.tcl flow/common/resiz
 slice_cts = flow/common/cts.tcl
 slice_grt = flow/common/fastroute.tcl flow/common/route.tcl flow/common/grt_repair.tcl
 slice_route =
-slice_eco = flow/common/eco.tcl flow/common/extract.tcl
+slice_eco = flow/common/eco.tcl flow/common/extract.tcl flow/common/antenna_split.tcl
 slice_final =
 slice_views = flow/common/abstract.tcl flow/common/extract.tcl
 top_synth = $(TOP_RTL) flow/ete_top/config.mk sdc/ete_top_flow.sdc sdc/ete_top_ports.tcl build/ete_slice/stamps/views.done
@@ -54,7 +54,7 @@ top_place = flow/common/scan_stitch.tcl flow/common/ties.tcl flow/common/resize.
 top_cts = flow/common/cts.tcl
 top_grt = flow/common/fastroute.tcl flow/common/route.tcl flow/common/grt_repair.tcl
 top_route =
-top_eco = flow/common/eco.tcl flow/common/extract.tcl flow/ete_top/eco_clock_balance.tcl
+top_eco = flow/common/eco.tcl flow/common/extract.tcl flow/common/antenna_split.tcl flow/ete_top/eco_clock_balance.tcl
 top_final =
 
 .PHONY: FORCE

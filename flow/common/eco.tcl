@@ -311,7 +311,21 @@ while {[check_antennas] && $round < 3} {
   detailed_route {*}$route_args
   incr round
 }
-check_antennas -report_file $::env(REPORTS_DIR)/${stem}_antennas.log
+set antenna_report $::env(REPORTS_DIR)/${stem}_antennas.log
+# Violations that the diodes left get a buffer on the long wire, and every net is laid again
+# (flow/common/antenna_split.tcl)
+if {[check_antennas -report_file $antenna_report] > 0} {
+  source $::env(COMMON_DIR)/antenna_split.tcl
+  file copy -force $antenna_report $::env(REPORTS_DIR)/${stem}_antennas_before_split.log
+  antenna_split_route $::env(REPORTS_DIR)/${stem}_antennas_before_split.log $route_args
+  set round 0
+  while {[check_antennas] && $round < 3} {
+    repair_antennas
+    detailed_route {*}$route_args
+    incr round
+  }
+  puts "eco: [check_antennas -report_file $antenna_report] antenna violations after the split"
+}
 if {![design_is_routed]} {
   error "eco: the design has unrouted nets"
 }
