@@ -57,6 +57,9 @@ Record                                 Decision
                                        repair counts port budgets on extracted wires, keeps
                                        setup margin in hold repair, and takes a second round
                                        with delay cells on its routed result
+``top-13-tap-balance.rst``             branch ``tapbal``: the top's taps balanced again on the
+                                       extraction in the last repair; antenna violations that
+                                       diodes leave split by a buffer
 =====================================  =====================================================
 
 Runs marked stand-in used a throwaway netlist with the real ports and macros, built outside the

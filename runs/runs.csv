@@ -90,3 +90,7 @@ top-34,ete_top,rtl 21349dd,6_final (eco in two rounds; clean checkout at 6e98e08
 slice-39,ete_slice,rtl ee63745,6_final (eco; no clock dummy loads; clean checkout at 82d3989; identical to slice-37),0.024,0.0,0.047,0,0,544585,21935,top-12-eco-rounds.rst
 top-35,ete_top,rtl 21349dd,5_1_grt,0.035,0.0,-0.663,0,,,,top-12-eco-rounds.rst
 top-35,ete_top,rtl 21349dd,6_final (eco in two rounds; no clock dummy loads; a diode at each slice input; clean checkout at 82d3989; identical to top-33),0.162,0.0,0.050,0,0,499740,25637,top-12-eco-rounds.rst
+slice-40,ete_slice,rtl ee63745,6_final (eco; clean checkout at c7a7e46; sign-off figures of slice-39),0.024,0.0,0.047,0,0,544585,21935,top-13-tap-balance.rst
+top-36,ete_top,rtl 21349dd,5_1_grt,0.035,0.0,-0.663,0,,,,top-13-tap-balance.rst
+top-36,ete_top,rtl 21349dd,6_final (eco in two rounds; taps balanced again on the extraction; clean checkout at c7a7e46; one antenna violation),0.191,0.0,0.044,0,0,500938,25726,top-13-tap-balance.rst
+top-37,ete_top,rtl 21349dd,6_final (top-36 with the antenna split applied by a scratch driver; no clean checkout),0.190,0.0,0.044,0,0,500969,25731,top-13-tap-balance.rst
