@@ -93,8 +93,8 @@ Sign-off's ``antenna`` check and the strict deck both found one net: the scan ne
 ``u_bank_arbiter/g_bank[5].lane_data[15]`` (ratio 354 against 200; the deck read 356.7). The second round of the
 last repair lays every signal net again, and its antenna loop (``check_antennas``, ``repair_antennas``,
 ``detailed_route``, three rounds) put one diode beside that register in each round; the three diodes stand in the rows
-next to it, and the violation stayed. The router joined each diode to the net by a higher metal, so none of them
-protects the gate's Metal2 wire. The loop ends after three rounds and the repair went on, so the miss came to light
+next to it, and the violation stayed. The checker credits a diode only where it joins the gate's wire at Metal2 or
+below, so each of the three was joined to the net by a higher metal (the routes of the diodes were not drawn). The loop ends after three rounds and the repair went on, so the miss came to light
 only at sign-off.
 
 Fix (``flow/common/antenna_split.tcl``, called by the last repair after the three rounds where a violation is left):
@@ -114,7 +114,8 @@ The second is the code in the repository. Its routed result, through the final s
 commands, is run top-37 (``runs/top-37-signoff.txt``). On it sign-off passed 29 checks, ``antenna`` among them, with
 setup +0.190 ns, hold +0.044 ns, port skew 0.320 ns and clock slew 64 ps; ``goals`` stayed open on the locked
 formula, and ``record`` failed on one figure: 352 excepted endpoints against the 348 recorded (top-33's figures, which
-``runs/signoff.csv`` holds), the four new diodes being loads of nets under the SDC's exceptions. The strict antenna
+``runs/signoff.csv`` holds); the split added one buffer and four diodes, and which four endpoints were added has
+not been read. The strict antenna
 deck passed (none over 220, the four inputs inside the translation macros at 200.1), and flat timing passed in both
 modes at both corners (setup +0.190 ns, hold +0.047 ns). The top holds 25,731 placed cells, 5 more than top-36 (the
 buffer and four diodes).
