@@ -200,6 +200,11 @@ if {$eco_round > 1 || $upsized > 0} {
   }
 }
 global_route -start_incremental
+# A design's own pass before the repair, in the first round (ECO_CLOCK_BALANCE_TCL), such as the top's tap delays
+# balanced again on the extraction, so that the repair sees the clocks as they will be routed
+if {$eco_round == 1 && [env_var_exists_and_non_empty ECO_CLOCK_BALANCE_TCL]} {
+  source $::env(ECO_CLOCK_BALANCE_TCL)
+}
 # ECO_DESIGN_ANY_CELL = 1 lets design-rule repair change a cell's footprint and add buffers. In the top, two
 # drivers read 305 and 309 fF once routed, a buf_1 and an inv_1 whose footprint has no stronger cell (run top-21).
 set design_args [expr {[env_var_equals ECO_DESIGN_ANY_CELL 1] ? {} : {-match_cell_footprint}}]
@@ -306,7 +311,21 @@ while {[check_antennas] && $round < 3} {
   detailed_route {*}$route_args
   incr round
 }
-check_antennas -report_file $::env(REPORTS_DIR)/${stem}_antennas.log
+set antenna_report $::env(REPORTS_DIR)/${stem}_antennas.log
+# Violations that the diodes left get a buffer on the long wire, and every net is laid again
+# (flow/common/antenna_split.tcl)
+if {[check_antennas -report_file $antenna_report] > 0} {
+  source $::env(COMMON_DIR)/antenna_split.tcl
+  file copy -force $antenna_report $::env(REPORTS_DIR)/${stem}_antennas_before_split.log
+  antenna_split_route $::env(REPORTS_DIR)/${stem}_antennas_before_split.log $route_args
+  set round 0
+  while {[check_antennas] && $round < 3} {
+    repair_antennas
+    detailed_route {*}$route_args
+    incr round
+  }
+  puts "eco: [check_antennas -report_file $antenna_report] antenna violations after the split"
+}
 if {![design_is_routed]} {
   error "eco: the design has unrouted nets"
 }
