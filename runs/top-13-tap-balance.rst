@@ -114,8 +114,17 @@ The second is the code in the repository. Its routed result, through the final s
 commands, is run top-37 (``runs/top-37-signoff.txt``). On it sign-off passed 29 checks, ``antenna`` among them, with
 setup +0.190 ns, hold +0.044 ns, port skew 0.320 ns and clock slew 64 ps; ``goals`` stayed open on the locked
 formula, and ``record`` failed on one figure: 352 excepted endpoints against the 348 recorded (top-33's figures, which
-``runs/signoff.csv`` holds); the split added one buffer and four diodes, and which four endpoints were added has
-not been read. The strict antenna
+``runs/signoff.csv`` holds); the split added one buffer and four diodes. The four are one pin counted four times:
+sign-off's timing audit of top-37 (``timing/func`` and ``timing/shift`` at the slow corner) lists one timed endpoint
+that top-36's does not, ``ANTENNA_131/A``, and the reset ports' ``set_max_delay`` and ``set_false_path -hold``
+(``sdc/ete_top_ports.tcl``) each cover five endpoints against four, in both modes. ``ANTENNA_131`` is a protection
+diode that the diodes' rounds after the split put on the net of the port ``core_rst_n`` (with the input buffer
+``wire7690`` its only other pin), read from top-37's final database; the Verilog netlists of top-36 and top-37 differ
+only in the split's buffer. So the count rose by the diode's input pin on a reset port's net, timed under both of
+that port's exceptions in each mode, and no path or exception changed. ``record`` printed the item as failed with
+a tolerance of 0.02, though 352 lies 1.1% above 348; its help page gives 2% for the main figures and no other rule
+for this one, so how the item is judged was not read further, and the figure is recorded again after the clean
+checkout that takes the split. The strict antenna
 deck passed (none over 220, the four inputs inside the translation macros at 200.1), and flat timing passed in both
 modes at both corners (setup +0.190 ns, hold +0.047 ns). The top holds 25,731 placed cells, 5 more than top-36 (the
 buffer and four diodes).
