@@ -24,7 +24,7 @@ Routing layers         Metal1 to TopMetal1, all obstructed in the abstract, so t
 
 By the layout rules of the top's floorplan, slice s stands at x = 1774.56 + 1187.84 s um and 22.68 um above the
 core's south edge (y = 34.02 um). The pitch is not a whole number of 0.48 um sites, and a slice that falls between
-sites is moved east onto the next one. In run top-35 ``u_slice0`` is therefore at x = 1774.56 um, ``u_slice1`` at
+sites is moved east onto the next one. In run top-38 ``u_slice0`` is therefore at x = 1774.56 um, ``u_slice1`` at
 2962.56 um, ``u_slice2`` at 4150.56 um and ``u_slice3`` at 5338.08 um, all at y = 34.02 um, and slices 1 and 2 stand
 0.16 um and 0.32 um east of the strap phase. The pin table below reads the origins from the run's DEF. Slice s serves
 egress ports 8s to 8s+7 and owns ``bm{s}_*``, ``mac{s}_*`` and scan chains 4s to 4s+3.
@@ -38,7 +38,7 @@ to north, on Metal3 (1.00 um deep, 0.30 um wide), in the band between the two pa
 ``apb_clk`` lies at the south end of the APB group and ``apb_rst_n`` at its north end.
 
 The table below is written by ``scripts/pin_table.py`` from the top's abstract, the top's DEF and the slice's abstract
-of run top-35.
+of run top-38.
 
 .. include:: integration_pins.rst
 
@@ -53,7 +53,7 @@ straps through via stacks, the membership banks get horizontal Metal5 straps (2.
 Metal4 supply pins, and the slices' turned translation macros are joined by the TopMetal1 straps directly.
 
 Over the slices, the top draws the straps again on its nets at the slices' own TopMetal1 pins, from each slice's south
-edge to the core's north edge, and the abstract marks them as pins. In run top-35 every slice carries 15 VDD and 15 VSS
+edge to the core's north edge, and the abstract marks them as pins. In run top-38 every slice carries 15 VDD and 15 VSS
 pin shapes over its whole height (y from 34.02 to 1466.64 um), as the supply rows of the pin table show, so a flow
 that reads only the abstract sees every strap that the chip's grid must reach.
 
@@ -76,14 +76,14 @@ The straps are wider than 5 um, so the kit's TM2.bR applies to them (SG13G2 Layo
 TopMetal2 lines must be at least 5 um apart where one of them is wider than 5 um and they run side by side for more
 than 50 um. The assumed grid keeps 90 um between its straps, and any other TopMetal2 that the chip runs beside a strap
 for over 50 um must keep 5 um from it. The block draws no TopMetal2 at all, so it cannot break the rule itself.
-Sign-off measured no TopMetal2 wiring at either level in runs slice-39 and top-35. The strip check, which also looks
-for TopMetal2 and TopVia2 shapes in the GDS, found none in either level's GDS in runs slice-39 and top-35.
+Sign-off measured no TopMetal2 wiring at either level in runs slice-41 and top-38. The strip check, which also looks
+for TopMetal2 and TopVia2 shapes in the GDS, found none in either level's GDS in runs slice-41 and top-38.
 
 The top's static IR-drop analysis is fed only at those crossings. ``make power-sources`` runs
 ``scripts/power_sources.py`` on the top's floorplan database, finds every vertical TopMetal1 strap of VDD and VSS,
 including those drawn over the slices, and writes one ideal source at each crossing with an assumed strap's centre line
 into the ``[power]`` table of the top's sign-off configuration. The same table sets the window over which power is
-averaged, the traffic of the bench's workload run (12,458 ns to 31,458.8 ns). Run top-35 was fed at 719 VDD and 613 VSS
+averaged, the traffic of the bench's workload run (12,458 ns to 31,458.8 ns). Run top-38 was fed at 719 VDD and 613 VSS
 sources. The slice's own run feeds the slice over all of its TopMetal1 pins (15 per rail). The 3% static limit of each
 rail is shared as 1.5% in the slice and 1.5% in the top, because the drops of the two levels add. The drop in the chip's
 own grid down to the crossings comes on top and is not part of these figures. A coarser TopMetal2 grid needs a new
@@ -92,17 +92,17 @@ analysis.
 ============= ====== ======= ================ ====================
 Level         Rail   Limit   Static drop      Run
 ============= ====== ======= ================ ====================
-``ete_slice`` VDD    1.5%    0.12% (1.5 mV)   slice-39
-``ete_slice`` VSS    1.5%    0.09% (1.04 mV)  slice-39
-``ete_top``   VDD    1.5%    1.33% (16.0 mV)  top-35
-``ete_top``   VSS    1.5%    1.14% (13.6 mV)  top-35
-both levels   VDD    3%      1.46%            slice-39 and top-35
-both levels   VSS    3%      1.22%            slice-39 and top-35
+``ete_slice`` VDD    1.5%    0.12% (1.5 mV)   slice-41
+``ete_slice`` VSS    1.5%    0.09% (1.04 mV)  slice-41
+``ete_top``   VDD    1.5%    1.33% (16.0 mV)  top-38
+``ete_top``   VSS    1.5%    1.14% (13.6 mV)  top-38
+both levels   VDD    3%      1.46%            slice-41 and top-38
+both levels   VSS    3%      1.22%            slice-41 and top-38
 ============= ====== ======= ================ ====================
 
-The drop is static, at 1.2 V, with the power of each level over the workload window (113.9 mW for the block in run
-top-35, which counts each slice at the 23.9 mW of its own run). The top's worst points lie at its south-east corner,
-south of slice 3 (16.0 mV on VDD at x = 6366 um, y = 15 um), and leave 0.17% of the top's share of the limit.
+The drop is static, at 1.2 V, with the power of each level over the workload window (114.0 mW for the block in run
+top-38, which counts each slice at the 23.9 mW of its own run). The top's worst points lie at its south-east corner,
+south of slice 3 (16.0 mV on VDD at x = 6374 um, y = 15 um), and leave 0.17% of the top's share of the limit.
 
 Clocks and resets
 -----------------
@@ -111,30 +111,30 @@ Clocks and resets
 both run at 50 ns. Both enter on the west edge.
 
 The insertion delays below run from the clock pin, driven by ``sg13g2_buf_4``, to the clock pins of the sinks,
-without the OCV derate. They come from the views of runs slice-39 and top-35. The slices'
+without the OCV derate. They come from the views of runs slice-41 and top-38. The slices'
 registers are reached through the top, so their minimum and maximum add those of the top's delay to the slice pins and
 of the slice's own delay to its registers, and their mean is not given.
 
 ============ ======== ================================ ======== ======= ======= ======= ========
 Clock        Corner   Sinks                            Count    Min     Max     Mean    Spread
 ============ ======== ================================ ======== ======= ======= ======= ========
-``core_clk`` slow     top's registers                  3,442    4.052   5.359   4.322   1.307
-``core_clk`` slow     slices' registers                19,932   4.478   5.024           0.546
-``core_clk`` slow     membership banks                 8        3.802   4.018   3.916   0.216
-``core_clk`` typical  top's registers                  3,442    2.583   3.486   2.736   0.903
-``core_clk`` typical  slices' registers                19,932   2.836   3.260           0.424
-``core_clk`` typical  membership banks                 8        2.403   2.541   2.467   0.138
-``core_clk`` fast     top's registers                  3,442    1.760   2.441   1.874   0.681
-``core_clk`` fast     slices' registers                19,932   1.930   2.269           0.339
-``core_clk`` fast     membership banks                 8        1.646   1.738   1.684   0.093
-``apb_clk``  slow     registers                        88       0.828   0.880   0.866   0.052
+``core_clk`` slow     top's registers                  3,442    4.265   5.544   4.520   1.280
+``core_clk`` slow     slices' registers                19,932   4.735   5.096           0.361
+``core_clk`` slow     membership banks                 8        4.039   4.155   4.087   0.117
+``core_clk`` typical  top's registers                  3,442    2.712   3.603   2.859   0.891
+``core_clk`` typical  slices' registers                19,932   3.012   3.299           0.287
+``core_clk`` typical  membership banks                 8        2.539   2.624   2.571   0.085
+``core_clk`` fast     top's registers                  3,442    1.847   2.520   1.958   0.673
+``core_clk`` fast     slices' registers                19,932   2.050   2.292           0.242
+``core_clk`` fast     membership banks                 8        1.726   1.796   1.754   0.070
+``apb_clk``  slow     registers                        88       0.828   0.880   0.866   0.053
 ``apb_clk``  typical  registers                        88       0.524   0.566   0.554   0.042
-``apb_clk``  fast     registers                        88       0.359   0.382   0.372   0.023
+``apb_clk``  fast     registers                        88       0.359   0.381   0.372   0.023
 ============ ======== ================================ ======== ======= ======= ======= ========
 
 Delays are in ns. The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C). The port
 budgets below count from the mean arrival at the top's own registers, so the chip's tree must bring the buffer
-manager's, the MACs' and the APB master's registers to that arrival. In run top-35 it was 4.32 ns after the
+manager's, the MACs' and the APB master's registers to that arrival. In run top-38 it was 4.52 ns after the
 ``core_clk`` pin and 0.87 ns after the ``apb_clk`` pin at the slow corner. The Liberty models carry the insertion delay
 in their arcs.
 
@@ -168,7 +168,7 @@ runs from ``scan_in[k]`` to ``scan_out[k]``, and the chains are stitched by plac
 run to run.
 
 ============ ============ ============================ ===================================
-Chains       Clock        Registers                    Length (runs slice-39 and top-35)
+Chains       Clock        Registers                    Length (runs slice-41 and top-38)
 ============ ============ ============================ ===================================
 0 to 15      ``core_clk`` slice s holds 4s to 4s+3     1,245 (chains 4s) or 1,246
 16 to 19     ``core_clk`` the top's core registers     860 (16, 18) or 861 (17, 19)
@@ -177,7 +177,7 @@ Chains       Clock        Registers                    Length (runs slice-39 and
 
 A chain never mixes the two clocks and never ends on the first stage of a synchronizer. The lengths are those of the
 stitching reports, and they are the same as in runs slice-27 and top-11. Our scan shift simulation passed every chain
-at these lengths on the final netlists of runs slice-39 and top-35, with 1,024 reset pins inactive in all 1,406 shift
+at these lengths on the final netlists of runs slice-41 and top-38, with 1,024 reset pins inactive in all 1,406 shift
 cycles.
 
 Shift is constrained by the ``shift`` mode (``sdc/ete_top_shift.sdc``, and ``ete_top_shift.sdc`` among the views). Both
@@ -214,22 +214,22 @@ Ports                                                               Clock       
                                                                                              no hold check
 =================================================================== ============ =========== ==============
 
-Every port budget was met at every corner in both modes in the views of run top-35. The worst slack of the port
+Every port budget was met at every corner in both modes in the views of run top-38. The worst slack of the port
 paths was:
 
 ===== ======= ======================= ======================= ======================== =========================
 Mode  Corner  Setup, inputs           Setup, outputs          Hold, inputs             Hold, outputs
 ===== ======= ======================= ======================= ======================== =========================
-func  slow    0.669 ``bm3_sop``       1.503 ``scan_out[13]``  0.195 ``apb_pwdata[21]`` 0.485 ``apb_pslverr``
-func  typical 2.279 ``bm2_valid``     3.177 ``scan_out[13]``  0.106 ``apb_pwdata[13]`` 0.271 ``apb_pslverr``
-func  fast    3.099 ``bm2_valid``     4.081 ``mac3_bytes[2]`` 0.049 ``apb_pwdata[13]`` 0.165 ``apb_pslverr``
-shift slow    2.764 ``core_rst_n``    34.608 ``scan_out[13]`` as func                  as func
-shift typical 3.217 ``core_rst_n``    36.282 ``scan_out[13]`` as func                  as func
-shift fast    3.476 ``core_rst_n``    37.305 ``scan_out[13]`` as func                  as func
+func  slow    0.560 ``bm2_valid``     1.677 ``scan_out[13]``  0.195 ``apb_pwdata[21]`` 0.483 ``apb_pslverr``
+func  typical 2.199 ``bm2_valid``     3.300 ``scan_out[13]``  0.106 ``apb_pwdata[21]`` 0.270 ``apb_pslverr``
+func  fast    3.047 ``bm2_valid``     4.144 ``mac3_bytes[2]`` 0.042 ``scan_in[18]``    0.164 ``apb_pslverr``
+shift slow    2.752 ``core_rst_n``    34.782 ``scan_out[13]`` as func                  as func
+shift typical 3.211 ``core_rst_n``    36.405 ``scan_out[13]`` as func                  as func
+shift fast    3.472 ``core_rst_n``    37.397 ``scan_out[13]`` as func                  as func
 ===== ======= ======================= ======================= ======================== =========================
 
-Slacks are in ns. Inside the block the same run met setup (+0.162 ns at the slow corner) and hold (+0.050 ns at the
-fast corner). Our flat timing across both levels met both in both modes at both corners (worst setup +0.162 ns and
+Slacks are in ns. Inside the block the same run met setup (+0.191 ns at the slow corner) and hold (+0.044 ns at the
+fast corner). Our flat timing across both levels met both in both modes at both corners (worst setup +0.191 ns and
 worst hold +0.047 ns). The slice's view gives each input one setup figure whatever the slew at
 the pin, so a slow edge into a slice is seen only by flat timing: the top's last repair puts a ``buf_4`` after every
 hold delay cell that stands in front of a slice's or a macro's pin.
@@ -237,20 +237,22 @@ hold delay cell that stands in front of a slice's or a macro's pin.
 Sign-off (``signoff run``) judged each level with its own configuration: the testbench on RTL and netlists, coverage
 and mutants, equivalence, clock-domain crossings, setup and hold in both modes at the three corners with extracted
 parasitics and 5% OCV, port budgets and port skew, slew, capacitance and fanout, placement, routing, antennas, the
-power grid, static IR drop, DRC and LVS. The clean checkout's slice, run slice-39, ended SIGNOFF PASS with 29 checks
-passed. Run top-35 was not signed off: every check passed except its goals check, which ends in an error, because
+power grid, static IR drop, DRC and LVS. The clean checkout's slice, run slice-41, ended SIGNOFF PASS with 29 checks
+passed, with and without ``--release``. Run top-38 was not signed off: every check passed except its goals check, which ends in an error, because
 the aspect-ratio goal names a figure that sign-off does not measure. ``signoff/pending`` lists what is still open. These were left out:
 
 - The kit's extra DRC rules at the top. Its configuration sets ``extra_rules = false`` under ``[decks]``, as for a
-  release of over 10,000 cells, because the merged strip gave no result in about 100 minutes with them, nor in 2 hours 45 minutes on the GDS of
-  run top-31, when the session that ran it ended. In that run (a copy of the top's configuration with
-  ``extra_rules = true``, not committed) the main rules and four of the six parts of the extra rules had ended with
-  no marker; the part with the extra front-end rules (wells, implants, active, gate) and the one with the latch-up
-  rules (LU.c) had not ended. The slice ran them all.
+  release of over 10,000 cells, because the merged strip gave no result in about 100 minutes with them, nor in 2 hours
+  45 minutes on the GDS of run top-31, when the session that ran it ended. A second trial ran on the GDS of run top-37
+  (a copy of the top's configuration with ``extra_rules = true`` and ``patience = 12``, not committed, ``--only drc``):
+  the main rules and five of the six parts of the extra rules ended with no marker, the part with the extra
+  front-end rules (wells, implants, active, gate) after 2 hours 53 minutes; the part with the latch-up rules (LU.c)
+  had not ended after 3 hours 35 minutes. Top-37 holds three protection diodes more than
+  top-38, and their routes differ in places. The slice ran them all.
 - Density rules, at both levels.
 - DRC and LVS inside the slices at the top, which the slice's own run covers, and inside the SRAM macros.
 - Antenna ratios of the slices' inputs at the top, since the slice abstract that sign-off reads has no antenna
-  values. ``make signoff`` also runs a strict copy of the kit's antenna deck on the top's merged GDS. On run top-35
+  values. ``make signoff`` also runs a strict copy of the kit's antenna deck on the top's merged GDS. On run top-38
   it found no gate input over a ratio of 220, and four at 200.1, inside the slices' translation macros.
 - Flat timing at the top. Sign-off timed the top on the slice's Liberty models, and our flat timing check across both
   levels is separate.

@@ -57,9 +57,9 @@ Record                                 Decision
                                        repair counts port budgets on extracted wires, keeps
                                        setup margin in hold repair, and takes a second round
                                        with delay cells on its routed result
-``top-13-tap-balance.rst``             branch ``tapbal``: the top's taps balanced again on the
-                                       extraction in the last repair; antenna violations that
-                                       diodes leave split by a buffer
+``top-13-tap-balance.rst``             the top's taps balanced again on the extraction in the
+                                       last repair; antenna violations that diodes leave split
+                                       by a buffer; clean checkout at db71886
 =====================================  =====================================================
 
 Runs marked stand-in used a throwaway netlist with the real ports and macros, built outside the
@@ -70,8 +70,8 @@ setup and hold figures of slice-23, slice-24 and top-10 are ``signoff run``'s ow
 are the flow's reports in its implementation constraints, where scan enable is left free.
 
 ``ete_top_6_final.png`` and ``ete_slice_6_final.png`` show the routed top and slice of the clean checkout at the
-freeze outline (runs top-35 and slice-39, drawn from the same databases of runs top-33 and slice-37, which those
-runs reproduced). ``ete_top_3_place.png`` shows the placed top of run top-35 (top-33): the membership
+freeze outline (runs top-38 and slice-41; the slice's final DEF is byte for byte that of slice-37 and slice-39).
+``ete_top_3_place.png`` shows the placed top of run top-38, the same picture as that of top-35 (top-33): the membership
 banks in two columns at the west, the gaps between the columns free of cells beside the banks, with the APB slave,
 registers and counters in the band between the pairs, the spine along the north edge and the four slice abstracts
 under it. ``ete_slice_3_place.png`` shows the placed slice of run slice-35 (the same placement as slice-39): the translation macros standing side by

@@ -94,3 +94,6 @@ slice-40,ete_slice,rtl ee63745,6_final (eco; clean checkout at c7a7e46; sign-off
 top-36,ete_top,rtl 21349dd,5_1_grt,0.035,0.0,-0.663,0,,,,top-13-tap-balance.rst
 top-36,ete_top,rtl 21349dd,6_final (eco in two rounds; taps balanced again on the extraction; clean checkout at c7a7e46; one antenna violation),0.191,0.0,0.044,0,0,500938,25726,top-13-tap-balance.rst
 top-37,ete_top,rtl 21349dd,6_final (top-36 with the antenna split applied by a scratch driver; no clean checkout),0.190,0.0,0.044,0,0,500969,25731,top-13-tap-balance.rst
+slice-41,ete_slice,rtl ee63745,6_final (eco; clean checkout at db71886; final DEF identical to slice-39's; sign-off figures of slice-39),0.024,0.0,0.047,0,0,544585,21935,top-13-tap-balance.rst
+top-38,ete_top,rtl 21349dd,5_1_grt,0.035,0.0,-0.663,0,,,,top-13-tap-balance.rst
+top-38,ete_top,rtl 21349dd,6_final (eco in two rounds; taps balanced again on the extraction; one antenna net split by a buffer; clean checkout at db71886),0.191,0.0,0.044,0,0,500952,25728,top-13-tap-balance.rst

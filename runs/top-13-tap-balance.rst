@@ -129,17 +129,40 @@ deck passed (none over 220, the four inputs inside the translation macros at 200
 modes at both corners (setup +0.190 ns, hold +0.047 ns). The top holds 25,731 placed cells, 5 more than top-36 (the
 buffer and four diodes).
 
-Where it stands
----------------
+Clean checkout at db71886 (runs slice-41 and top-38)
+----------------------------------------------------
 
-Both fixes stand on the branch ``tapbal`` (c7a7e46 and 1fb668b), not on the main line, which keeps the clean
-checkout of 82d3989 (runs slice-39 and top-35) until a clean checkout of the branch passes. That run, and
-``signoff run --record`` for the figures it moves, are next.
+The branch was merged into the main line (db71886, flow files only) and ``make signoff`` ran in a fresh clone of
+that commit with an empty build folder at NUM_CORES = 8, 13:22 to 16:42 UTC (``runs/top-38-make-signoff.txt``). It
+printed MAKE SIGNOFF OPEN: every item passed but the top's sign-off, which is open only on the locked goal, with
+``record`` passing (348 excepted endpoints, as recorded). The slice's final DEF is byte for byte that of slice-39 and
+slice-40, and the top's global routes are those of top-36 (the same route guide).
+
+In the last repair's first round the tap balance added 28 delay cells (goal 4.803 ns, banks 4.303 ns), as in top-36.
+The second round's three rounds of diodes left the one scan net of top-36; the split put a ``sg13g2_buf_2`` 404 um
+along it, one round of diodes added one diode, and no violation was left. Unlike in top-37, no diode went onto the
+``core_rst_n`` port net, so the excepted-endpoint count stayed at 348. The final Verilog netlist is that of top-37;
+the routes and diodes differ from it.
+
+=============================================  ==============  ==============  ==============
+Figure                                         top-35          top-36          top-38
+=============================================  ==============  ==============  ==============
+setup, slow corner (sign-off)                  +0.162 ns       +0.191 ns       +0.191 ns
+hold, fast corner (sign-off)                   +0.050 ns       +0.044 ns       +0.044 ns
+slices' clock pins apart, slow (views)         0.227 ns        0.042 ns        0.042 ns
+slices' clock pins apart, fast (views)                                         0.094 ns
+mean arrival, top's registers, slow (views)    4.322 ns        4.520 ns        4.520 ns
+port skew (sign-off)                           0.320 ns        0.319 ns        0.319 ns
+antenna (sign-off, strict deck)                pass            fail (1 net)    pass
+placed cells in the top                        25,637          25,726          25,728
+=============================================  ==============  ==============  ==============
+
+The same build also ran ``signoff run --release`` at both levels (``runs/slice-41-release.txt`` and
+``runs/top-38-release.txt``). The main line's figures are now those of this run.
 
 Not checked
 -----------
 
 Top-37 is no clean checkout: it is top-36's build with the split applied by the scratch driver, not by the last
-repair's own call, which has not yet run inside the flow. The hand-off views were not written again for top-37; the
-clock figures above are top-36's. The tap balance adds cells only, so a group that routes late is not brought back;
+repair's own call; top-38 is that call inside the flow. The hand-off views were not written again for top-37. The tap balance adds cells only, so a group that routes late is not brought back;
 in top-36 the latest group (spine2) set the goal and none lay over it by more than 0.055 ns.
