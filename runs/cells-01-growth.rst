@@ -295,6 +295,30 @@ stages east of slice 0 took 1.150 ns against 1.054 ns, the last two 0.05 ns more
 trunk, or on global-route parasitics, has not been tried. Port skew (0.320 ns of 0.5 ns) and flat timing
 passed with the spread.
 
+The taps balanced on the extraction (run top-38)
+------------------------------------------------
+
+Since db71886 the last repair balances the taps again on the extraction (``runs/top-13-tap-balance.rst``). In the
+clean checkout of that commit the slices' clock pins arrive 0.042 ns apart at the slow corner, and the top holds 91
+cells more than top-35, by ``flow/common/cell_classes.tcl`` on the final databases (the slice is unchanged, so
+top-35's top counts are the strip's less four slices):
+
+==================================  ======  ======  =====
+Class (top only)                    top-35  top-38  added
+==================================  ======  ======  =====
+clock-network cells                 1,609   1,637   +28
+hold buffers                        902     946     +44
+antenna diodes                      1,405   1,411   +6
+other (the repair's second round)   6       20      +14
+design-rule repair buffers          4,250   4,249   -1
+placed cells                        25,637  25,728  +91
+==================================  ======  ======  =====
+
+The 28 clock cells are the tap balance's ``sg13g2_buf_2`` delay cells. Both runs share every stage before the last
+repair, so the 44 hold buffers came from the first round's hold repair, which in top-38 starts from clocks that
+reach the top's registers 0.20 ns later; which paths needed them was not traced. The "other" cells are the second
+round's delay cells and pin buffers and the antenna split's buffer.
+
 Not checked
 -----------
 
