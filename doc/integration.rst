@@ -244,11 +244,12 @@ the aspect-ratio goal names a figure that sign-off does not measure. ``signoff/p
 - The kit's extra DRC rules at the top. Its configuration sets ``extra_rules = false`` under ``[decks]``, as for a
   release of over 10,000 cells, because the merged strip gave no result in about 100 minutes with them, nor in 2 hours
   45 minutes on the GDS of run top-31, when the session that ran it ended. A second trial ran on the GDS of run top-37
-  (a copy of the top's configuration with ``extra_rules = true`` and ``patience = 12``, not committed, ``--only drc``):
-  the main rules and five of the six parts of the extra rules ended with no marker, the part with the extra
-  front-end rules (wells, implants, active, gate) after 2 hours 53 minutes; the part with the latch-up rules (LU.c)
-  had not ended after 3 hours 35 minutes. Top-37 holds three protection diodes more than
-  top-38, and their routes differ in places. The slice ran them all.
+  (a copy of the top's configuration with ``extra_rules = true`` and ``patience = 12``, not committed, ``--only drc``),
+  and sign-off's DRC passed: the main rules and all six parts of the extra rules ended with no marker, the part
+  with the extra front-end rules (wells, implants, active, gate) after 2 hours 53 minutes and the part with the
+  latch-up rules (LU.c) after 4 hours 16 minutes (``runs/top-37-extra-drc.txt``). Top-38's GDS has not been run with
+  them; top-37 holds three protection diodes more than top-38, and their routes differ in places. The slice ran
+  them all.
 - Density rules, at both levels.
 - DRC and LVS inside the slices at the top, which the slice's own run covers, and inside the SRAM macros.
 - Antenna ratios of the slices' inputs at the top, since the slice abstract that sign-off reads has no antenna

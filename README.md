@@ -91,9 +91,10 @@ The slice has 4,983 registers against the 4,400 planned.
 - The slice's setup margin is +0.024 ns at the slow corner (its hold +0.047 ns).
 - Not run in `make signoff`: the kit's extra DRC rules and density rules at the top (`extra_rules = false`, as a
   release of over 10,000 cells leaves them out). A trial with the extra rules on top-37's GDS (a copy of the top's
-  configuration with `extra_rules = true` and `patience = 12`, not committed; `--only drc`) ended the main rules and
-  five of the six parts of the extra rules with no marker, the part with the extra front-end rules after 2 hours
-  53 minutes; the latch-up part (LU.c) had not ended after 3 hours 35 minutes (`doc/integration.rst`).
+  configuration with `extra_rules = true` and `patience = 12`, not committed; `--only drc`) passed: the main rules
+  and all six parts of the extra rules ended with no marker, the latch-up part (LU.c) after 4 hours 16 minutes and
+  the whole check after 4 hours 22 minutes (`runs/top-37-extra-drc.txt`). Top-38's own GDS has not been run with
+  them; it holds three protection diodes fewer than top-37's, and some of its routes differ.
 - The slices' pitch of 1187.84 um is not a whole number of 0.48 um sites, so slices 1 and 2 sit 0.16 um and
   0.32 um off the straps' phase; their straps still overlap the top's (specification, Die outline at RTL freeze).
 - Release 1.0 has not been made: it needs SIGNOFF PASS at both levels, and the locked goal keeps the top from it.
