@@ -22,7 +22,7 @@ measure, so the top ends SIGNOFF OPEN and not SIGNOFF PASS. Every one of our own
 timing across both levels in both modes at both corners, the strict antenna deck, the strip check, scan shift,
 four-state, both port checks and every failing case (`runs/top-38-make-signoff.txt`). Every open item is in
 `signoff/pending` and below. Figures come from the runs that the tables name (`runs/runs.csv`); the records in
-`runs/` give the commits.
+`runs/` give the commits. The commits after db71886 change only documents and run records.
 
 **RTL freeze.** The RTL is frozen at commit 21349dd, with the slice's RTL at ee63745. Any later change to `rtl/`
 needs a reason from a report, a review or a failing test. The layouts use the outline that the specification derives
