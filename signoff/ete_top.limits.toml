@@ -74,6 +74,6 @@ max = 9850000
 
 [[goal]]
 figure = "aspect_ratio"
-value = "width_um / height_um"
+value = "die_width_um / die_height_um"
 min = 4.2
 max = 4.8
