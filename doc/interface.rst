@@ -196,21 +196,21 @@ with the timing of a slice register. A write to ``TBL_ADDR``, ``TBL_DATA_LO``,
 Register map
 ^^^^^^^^^^^^
 
-=============================== ========== ====== ==========================================================
-Address                         Name       Access Contents
-=============================== ========== ====== ==========================================================
-0x0000                          ID         RO     0x4554_4501
-0x0004                          STATUS     RO     [0] ``core_ready``: the core is out of reset and its SRAMs are clear
-0x0010                          TBL_ADDR   RW     Table address, bits [11:0] (below); reset 0
-0x0014                          TBL_DATA_LO RW    Table data [31:0]; reset 0
-0x0018                          TBL_DATA_HI RW    Table data [63:32]; reset 0
-0x001C                          TBL_CMD    RW     Write: [1:0] op (1 write, 2 read, others ignored), [8] table
-                                                  (0 translation, 1 membership). Read: [31] ``busy``, [8] and [1:0]
-                                                  as last written.
-0x1000 + 8p                     DISC_CNT   RO     Frames to port p discarded (p = 0 to 31)
-0x1004 + 8p                     EDIT_CNT   RO     Frames to port p edited
-0x2000 + 0x100 s + 4 r          slice reg  RW     Register r of slice s (below)
-=============================== ========== ====== ==========================================================
+====================== =========== ====== ====================================================================
+Address                Name        Access Contents
+====================== =========== ====== ====================================================================
+0x0000                 ID          RO     0x4554_4501
+0x0004                 STATUS      RO     [0] ``core_ready``: the core is out of reset and its SRAMs are clear
+0x0010                 TBL_ADDR    RW     Table address, bits [11:0] (below); reset 0
+0x0014                 TBL_DATA_LO RW     Table data [31:0]; reset 0
+0x0018                 TBL_DATA_HI RW     Table data [63:32]; reset 0
+0x001C                 TBL_CMD     RW     Write: [1:0] op (1 write, 2 read, others ignored), [8] table
+                                          (0 translation, 1 membership). Read: [31] ``busy``, [8] and [1:0]
+                                          as last written.
+0x1000 + 8p            DISC_CNT    RO     Frames to port p discarded (p = 0 to 31)
+0x1004 + 8p            EDIT_CNT    RO     Frames to port p edited
+0x2000 + 0x100 s + 4 r slice reg   RW     Register r of slice s (below)
+====================== =========== ====== ====================================================================
 
 Table access
 ^^^^^^^^^^^^
@@ -267,15 +267,15 @@ untagged bit.
 Slice registers
 ^^^^^^^^^^^^^^^
 
-========= ============ =========================================================== ==============
-r         Name         Contents                                                    Reset
-========= ============ =========================================================== ==============
-0x00      TPID         [31:16] S-TPID, [15:0] C-TPID                               0x88A8_8100
-0x01      XTPID        [15:0] extra TPID                                           0x0000_9100
-0x08 + i  PVID         [11:0] PVID of local port i (i = 0 to 7)                    0x0000_0001
-0x10 + 2i REMAP_LO     PCP/DEI remap of port i, entries 0 to 7, entry e at [4e+3:4e] 0x7654_3210
-0x11 + 2i REMAP_HI     Entries 8 to 15, entry e at [4(e-8)+3:4(e-8)]               0xFEDC_BA98
-========= ============ =========================================================== ==============
+========= ======== ============================================================= ===========
+r         Name     Contents                                                      Reset
+========= ======== ============================================================= ===========
+0x00      TPID     [31:16] S-TPID, [15:0] C-TPID                                 0x88A8_8100
+0x01      XTPID    [15:0] extra TPID                                             0x0000_9100
+0x08 + i  PVID     [11:0] PVID of local port i (i = 0 to 7)                      0x0000_0001
+0x10 + 2i REMAP_LO PCP/DEI remap of port i, entries 0 to 7, entry e at [4e+3:4e] 0x7654_3210
+0x11 + 2i REMAP_HI Entries 8 to 15, entry e at [4(e-8)+3:4(e-8)]                 0xFEDC_BA98
+========= ======== ============================================================= ===========
 
 Unused bits read 0. A remap entry is indexed by the tag's {PCP, DEI} (TCI bits 15:12) and gives the new {PCP, DEI}.
 

@@ -13,13 +13,13 @@ The slice pitch is now 1113.6 um (2320 sites, fifteen straps of 74.24 um), with 
 1074.24 um and a channel of 39.36 um, and the top computes slice origins on the site grid itself. The
 check now also holds every slice strap to a top strap of the same net with exactly its edges.
 
-=====================  ==================  ==================
-Slice placement         Before              After
-=====================  ==================  ==================
-Slice pitch            1110 um             1113.6 um
-Strap pitch            74 um               74.24 um
-Channel                39.6 um             39.36 um
-Slice phases           two (0.24 um apart) one
-=====================  ==================  ==================
+===============  ===================  =========
+Slice placement  Before               After
+===============  ===================  =========
+Slice pitch      1110 um              1113.6 um
+Strap pitch      74 um                74.24 um
+Channel          39.6 um              39.36 um
+Slice phases     two (0.24 um apart)  one
+===============  ===================  =========
 
 The slice at the new width placed at -0.026 ns setup WNS and 61.4% utilization.

@@ -1,5 +1,5 @@
 Top at the outline of RTL freeze: clock trunk, antenna diodes and global route
-=============================================================================
+==============================================================================
 
 The top moved to the outline of RTL freeze, 6497 um by 1480 um with the slices of run slice-30 (runs top-15 to
 top-18, kept build folders, on slice-30's routed views). Three things changed with it: the core clock's
@@ -46,15 +46,15 @@ of them, they sat in the spine's lowest rows over the slices' pin rows.
 Global route
 ------------
 
-==================================================  ====================  ===================
-Run (global route of top-15's clock tree)           gcells over capacity  result
-==================================================  ====================  ===================
-top-15, 1,848 diodes, Metal3 at 0.5                 134                   GRT-0116
-top-16, no diodes                                   37 at iteration 25    GRT-0116
-top-17, diodes, Metal3 at 0.3                       20 at iteration 25    GRT-0116
+===================================================  ====================  ===============
+Run (global route of top-15's clock tree)            gcells over capacity  result
+===================================================  ====================  ===============
+top-15, 1,848 diodes, Metal3 at 0.5                  134                   GRT-0116
+top-16, no diodes                                    37 at iteration 25    GRT-0116
+top-17, diodes, Metal3 at 0.3                        20 at iteration 25    GRT-0116
 top-17, 1,250 diodes (nets over 300 um), Metal3 0.3  21 at iteration 25    GRT-0116
 top-18, as above, routing allowed to finish          0                     setup -0.300 ns
-==================================================  ====================  ===================
+===================================================  ====================  ===============
 
 Every overflow was horizontal, in the spine over the slices' configuration pins and in the crossbar east of
 the upper banks. Metal3, a horizontal layer held back to half its tracks for the slice's detailed routing, now

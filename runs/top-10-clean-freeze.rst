@@ -45,18 +45,18 @@ Top-19 in sign-off::
               u_bank_arbiter/wire8361/A 2.508 ns (at most 2.507)
   drc, lvs, ir (1.33% VDD, 1.14% VSS), antenna, macros, crossings, equiv, bench, gatesim, mutants: pass
 
-=============================  ==================  ==================
-Figure                         top-13 (old strip)  top-19
-=============================  ==================  ==================
-Die                            6200 x 1400 um      6497 x 1480 um
-Setup (slow)                   -0.137 ns on 3      -0.280 ns on 1
-Hold (fast)                    +0.042 ns           +0.008 ns
-Clock slew, typical            731 ps on 20 pins   583 ps on 30 pins
-Pins over 300 fF / 2.5 ns      6 / 4               2 / 1
-Strict antenna deck            24 over 220 (top-11)  none over 220
-Taps' balance target           5.843 ns            4.453 ns
-Placed cells, strip            116,895             114,846
-=============================  ==================  ==================
+=========================  ====================  =================
+Figure                     top-13 (old strip)    top-19
+=========================  ====================  =================
+Die                        6200 x 1400 um        6497 x 1480 um
+Setup (slow)               -0.137 ns on 3        -0.280 ns on 1
+Hold (fast)                +0.042 ns             +0.008 ns
+Clock slew, typical        731 ps on 20 pins     583 ps on 30 pins
+Pins over 300 fF / 2.5 ns  6 / 4                 2 / 1
+Strict antenna deck        24 over 220 (top-11)  none over 220
+Taps' balance target       5.843 ns              4.453 ns
+Placed cells, strip        116,895               114,846
+=========================  ====================  =================
 
 The setup miss is a fanout tree of ``buf_1`` and ``buf_2`` cells under a table address bit, built at placement,
 which drives up to 349 fF at 1.1 ns of slew; the last repair may only resize within a footprint. The clock slew

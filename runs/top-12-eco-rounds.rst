@@ -1,5 +1,5 @@
 The top's last repair: port budgets on extracted wires, hold buffers that keep setup, a second round
-===================================================================================================
+====================================================================================================
 
 Run top-23 met clock slew at the top for the first time (leaf clock buffers moved to their registers), but missed
 hold at the slices' frame inputs by 0.087 ns at the fast corner (``runs/top-11-metal5-clock-split.rst``). This record
@@ -227,7 +227,7 @@ SIGNOFF FAIL on the top's ``record`` item (``runs/top-31-make-signoff.txt``); ``
 the same build with nothing rebuilt then wrote this run's figures (``runs/top-31-signoff.txt``).
 
 Clean checkouts at 6e98e08 and 82d3989 (runs slice-38 and top-34, slice-39 and top-35)
--------------------------------------------------------------------------------------
+--------------------------------------------------------------------------------------
 
 Two fresh clones ran ``make signoff`` side by side with empty build folders (NUM_CORES = 8), each at a commit whose
 ``runs/signoff.csv`` held the figures of the build that it was expected to reproduce:
