@@ -15,20 +15,21 @@ ete_slice,setup_slack_ns,0.02373
 ete_slice,synth_cells,15988
 ete_slice,timed_endpoints,21737
 ete_slice,wire_length_um,2.08764e+06
+ete_top,aspect_ratio,4.38986
 ete_top,bench_latency_cycles,14
 ete_top,bench_slice_mpps,23.002
 ete_top,bench_workload_from_ns,12458
 ete_top,bench_workload_to_ns,31458.8
-ete_top,cell_area_um2,499740
+ete_top,cell_area_um2,500952
 ete_top,core_area_um2,9.42545e+06
 ete_top,die_area_um2,9.61556e+06
 ete_top,excepted_endpoints,348
 ete_top,exceptions,10
-ete_top,hold_slack_ns,0.049526
+ete_top,hold_slack_ns,0.044298
 ete_top,max_delays_ns,12.695
 ete_top,period_ns,8.695
-ete_top,power_mw,113.881
-ete_top,setup_slack_ns,0.161636
+ete_top,power_mw,113.997
+ete_top,setup_slack_ns,0.191133
 ete_top,synth_cells,17899
 ete_top,timed_endpoints,21888
-ete_top,wire_length_um,3.28403e+06
+ete_top,wire_length_um,3.28428e+06
