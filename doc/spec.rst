@@ -242,13 +242,45 @@ slice and 1.5% in the top.
 Sizes and budgets
 -----------------
 
-=================== ============ ========= ================ ============
-Level               Cells        Flops     Std-cell area    Macro area
-=================== ============ ========= ================ ============
-``ete_slice``       about 17,000 about 4,400 about 0.42 mm2 0.30 mm2
-``ete_top`` (own)   about 14,000 about 4,000 about 0.37 mm2 1.20 mm2
-all                 about 82,000                            2.40 mm2
-=================== ============ ========= ================ ============
+=================== ============== ============= ================ ============
+Level               Cells          Flops         Std-cell area    Macro area
+=================== ============== ============= ================ ============
+``ete_slice``       about 17,000   about 4,400   about 0.42 mm2   0.30 mm2
+``ete_top`` (own)   about 14,000   about 4,000   about 0.37 mm2   1.20 mm2
+all                 about 82,000                                  2.40 mm2
+=================== ============== ============= ================ ============
+
+The cell counts above are the plan's estimates. Release 1.0 (runs slice-42 and top-39, the clean checkout of commit
+e2d3909) holds the counts below, taken by ``flow/common/cell_classes.tcl`` on the synthesized netlists and the final
+databases; macros, slices and fillers are not counted:
+
+====================================== =============== =============== ===============
+Count                                  ``ete_slice``   ``ete_top``     strip
+                                                       (own)
+====================================== =============== =============== ===============
+estimate                               about 17,000    about 14,000    about 82,000
+synthesized                            15,988          17,899          81,851
+placed: logic, registers, clock gates  15,077          15,846          76,154
+placed: design-rule repair buffers     3,655           4,250           18,870
+placed: setup repair buffers           2               54              62
+placed: clock network                  1,936           1,637           9,381
+placed: port buffers                   462             1,265           3,113
+placed: tie cells                      562             300             2,548
+placed: antenna diodes                 73              1,411           1,703
+placed: hold buffers                   168             965             1,637
+placed cells                           21,935          25,728          113,468
+registers (estimate)                   4,983 (4,400)   3,530 (4,000)   23,462
+placed cell area, mm2 (estimate)       0.545 (0.42)    0.501 (0.37)    2.679
+====================================== =============== =============== ===============
+
+Synthesis meets the estimate for the strip (81,851 cells), with the top's own logic larger and the slice's smaller
+than planned. The placed count is 39% higher because the estimate counted none of the cells that the physical flow
+adds: under the Liberty's fanout limit of 8, design-rule repair buffers every wider net, the clock trees drive 23,462
+scan registers, and every port, tie, antenna and hold repair is a cell of its own; the logic keeps its
+synthesized count. The synthesized count holds synthesis buffers (902 in the slice, 2,029 in the top), which the floorplan removes.
+The top's design-rule repair counts the one buffer that splits a long antenna net, and its hold buffers count the
+14 delay cells and 5 slice-pin drivers of the last repair's second round. ``runs/cells-01-growth.rst`` follows the
+count stage by stage. ``OUT_FIFO_DEPTH`` is 2, the value of its range that comes nearest the estimate.
 
 ================================= ================================================================================
 Path                              Budget at the slow corner

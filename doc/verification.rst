@@ -78,9 +78,12 @@ Run                Stimulus and what it adds
 Demands and results
 -------------------
 
-The results come from ``make signoff`` in a clean checkout of commit db71886 with an empty build folder (runs
-slice-41 and top-38): sign-off's runs at both levels and our own checks, the failing cases among them. The RTL has
-not changed since its freeze (21349dd), and the bench and model since fa09ab4, which added the ``resets`` run.
+The results come from ``make signoff`` in a clean checkout of commit e2d3909 with an empty build folder (runs
+slice-42 and top-39, release 1.0): sign-off's runs at both levels and our own checks, the failing cases among them.
+That run failed only on the top's ``record`` item, since ``runs/signoff.csv`` lacked the new goal figure
+``aspect_ratio``; ``signoff run --record`` wrote it, and ``make signoff`` at commit 4862dee on the same build,
+with no stage rebuilt, gave the verdicts below (``runs/release-1.0.txt``). The RTL has not changed since its freeze
+(21349dd), and the bench and model since fa09ab4, which added the ``resets`` run.
 
 .. list-table::
    :header-rows: 1
@@ -93,25 +96,25 @@ not changed since its freeze (21349dd), and the bench and model since fa09ab4, w
    * - Sustained workload at 23 Mpps per slice
      - ``workload``
      - 23.002 Mpps on every slice, and all 1,852 frames within 14 cycles (largest 13). Passes on the RTL and on both
-       netlists of each level (slice-41, top-38). Goal ``bench_slice_mpps`` met (top-38).
+       netlists of each level (slice-42, top-39). Goal ``bench_slice_mpps`` met (top-39).
      -
    * - Latency of at most 14 cycles
      - ``latency``, and the bound in every run
-     - Largest 14, all 768 frames checked. Goal ``bench_latency_cycles`` met (top-38).
+     - Largest 14, all 768 frames checked. Goal ``bench_latency_cycles`` met (top-39).
      - The pipeline's own figures of 12 and 13 cycles are not checked.
    * - Activity for power from the workload
      - sign-off power on ``workload``
-     - 23.88 mW per slice (slice-41), 114.0 mW for the block, each slice counted at its own figure (top-38),
+     - 23.88 mW per slice (slice-42), 114.0 mW for the block, each slice counted at its own figure (top-39),
        typical corner, averaged over the frames of the run (12,458 ns to 31,458.8 ns).
      - Activity comes from a run without cell delays, so glitch power is left out.
    * - Bench on the RTL and on the netlists
      - sign-off bench and gatesim
      - All twelve runs pass on the RTL, and on the synthesized and final netlists from three random starts and
-       from all ones (slice-41, top-38).
+       from all ones (slice-42, top-39).
      -
    * - Each reset alone in mid-traffic
      - ``reset_core``, ``reset_apb``
-     - Pass (slice-41, top-38). Eleven frame tails were offered after a core reset.
+     - Pass (slice-42, top-39). Eleven frame tails were offered after a core reset.
      -
    * - An access in the first cycle after each reset
      - ``reset_core``, ``reset_apb``, ``reset_both``, ``apb``
@@ -132,7 +135,7 @@ not changed since its freeze (21349dd), and the bench and model since fa09ab4, w
      - Pass. Both resets together from the uninitialised RTL (one Verilator seed), and every run from three random
        starts and all ones on both netlists.
      - ``resets`` covers each reset alone and both at their minimum from a random start. It passed on the RTL and on
-       both netlists of each level (slice-41, top-38), and with seeds 7 to 12 in a separate build.
+       both netlists of each level (slice-42, top-39), and with seeds 7 to 12 in a separate build.
    * - Resets in each cycle of a transfer between clocks
      - ``reset_core``, ``reset_apb``
      - Pass. Core reset: 12 accesses refused, 9 completed while meeting the reset, 15 done before it. APB reset: 32
@@ -146,34 +149,34 @@ not changed since its freeze (21349dd), and the bench and model since fa09ab4, w
      -
    * - Four-state: no control output unknown after reset
      - ``make fourstate``
-     - FOURSTATE PASS (clean checkout at db71886). Every slice sent one frame and gave two counter events.
+     - FOURSTATE PASS (clean checkout at e2d3909). Every slice sent one frame and gave two counter events.
      - RTL only. ``mac_data``, ``mac_bytes``, ``mac_port``, ``apb_prdata`` and ``scan_out`` are not checked.
    * - Scan shift through every chain
      - ``make scan-shift``
-     - SCAN PASS on the final netlists of slice-41 and top-38: all 21 chains at their lengths, 1,024 reset pins
+     - SCAN PASS on the final netlists of slice-42 and top-39: all 21 chains at their lengths, 1,024 reset pins
        inactive in all 1,406 shift cycles, all 14 reset-pipeline registers at 0 and 1.
      - Shift only, no capture.
    * - Coverage of 90% of lines and branches
      - sign-off coverage, all runs
-     - Slice 99.48% of lines (573 of 576) and 99.18% of branches (243 of 245), slice-41. Top 99.64%
-       (834 of 837) and 99.43% (351 of 353), top-38.
+     - Slice 99.48% of lines (573 of 576) and 99.18% of branches (243 of 245), slice-42. Top 99.64%
+       (834 of 837) and 99.43% (351 of 353), top-39.
      - The places listed under Coverage.
    * - Mutants, 26 of 30 and 14 of 20 in control logic
      - sign-off mutants
-     - Slice 27 of 30 and 20 of 20 (slice-41). Top 27 of 30 and 19 of 20 (top-38).
+     - Slice 27 of 30 and 20 of 20 (slice-42). Top 27 of 30 and 19 of 20 (top-39).
      - The survivors listed under Mutants.
    * - Final netlist equal to the synthesized one and to the RTL
      - sign-off equiv and rtl
-     - Pass at both levels (slice-41, top-38).
+     - Pass at both levels (slice-42, top-39).
      - Functional mode only. At the top, 8 of 14,496 points (APB request address bits) rest on 64 random runs of
        20,000 cycles.
    * - Clock-domain crossings
      - sign-off crossings
-     - Every crossing of the top has its listed scheme and structure (top-38). The slice has none.
+     - Every crossing of the top has its listed scheme and structure (top-39). The slice has none.
      - The stability of qualified data is left to the bench.
    * - Port check 1, sky130 netlist equivalent to IHP's
      - ``make port-equiv``
-     - Both parts equivalent, both planted faults found (clean checkout at db71886).
+     - Both parts equivalent, both planted faults found (clean checkout at e2d3909).
      - The IHP side is the port synthesis, not the flow's netlist. The wrappers and synchronizers are cut out.
    * - Port check 2, same streams and cycles on both netlists
      - ``make port-sim``
@@ -206,16 +209,16 @@ Case Covered by                                                 Last result and 
 2    ``workload``, bound on every frame                         Pass, largest 13
 3    ``corner``, double tags with gaps before beat 1            Pass
 4    floorplan check in CI, ``make strip-check``                Channels 39.04 to 39.52 um, utilization 53.9%
-                                                                (slice-41, top-38)
+                                                                (slice-42, top-39)
 5    ``apb``, 60 clock phases                                   Pass, seen 5 to 7 and 7 to 8 cycles. The bench accepts
                                                                 4 to 7 and 6 to 10, and 4 more after a core-domain
                                                                 access, which is looser than the table.
 6    ``reset_core``, ``reset_apb``, ``reset_both``              Pass
-7    scan shift, reset-pipeline registers at 0 and 1            Pass (final netlists of slice-41 and top-38)
+7    scan shift, reset-pipeline registers at 0 and 1            Pass (final netlists of slice-42 and top-39)
 8    ``corner``, 1 to 20 bytes, POP 2 and SWAP 2 on 0 to 2 tags Pass
 9    ``corner``, errored frames                                 Pass
 10   ``reset_core``, four-state simulation                      Pass
-11   top global route                                           No overflow (top-38)
+11   top global route                                           No overflow (top-39)
 12   ``latency``, POP 1 and POP 2                               Pass, bound only
 13   ``reset_core``, tail kept offered                          Pass, 11 tails
 14   ``reset_apb``, each cycle of a write                       Pass

@@ -60,6 +60,9 @@ Record                                 Decision
 ``top-13-tap-balance.rst``             the top's taps balanced again on the extraction in the
                                        last repair; antenna violations that diodes leave split
                                        by a buffer; clean checkout at db71886
+``release-1.0.txt``                    release 1.0: clean checkout at e2d3909 with the corrected
+                                       goal, the goal figure recorded, ``make signoff`` and
+                                       ``--release`` passing at both levels
 =====================================  =====================================================
 
 Runs marked stand-in used a throwaway netlist with the real ports and macros, built outside the
@@ -69,8 +72,9 @@ Rows from slice-18 on read sign-off's capacitance factors where they name the st
 setup and hold figures of slice-23, slice-24 and top-10 are ``signoff run``'s own. Rows 5_1_grt and 4_cts
 are the flow's reports in its implementation constraints, where scan enable is left free.
 
-``ete_top_6_final.png`` and ``ete_slice_6_final.png`` show the routed top and slice of the clean checkout at the
-freeze outline (runs top-38 and slice-41; the slice's final DEF is byte for byte that of slice-37 and slice-39).
+``ete_top_6_final.png`` and ``ete_slice_6_final.png`` show the routed top and slice of release 1.0 (runs top-39 and
+slice-42), drawn from that build; they are byte for byte the pictures of top-38 and slice-41, whose final DEFs are the
+same.
 ``ete_top_3_place.png`` shows the placed top of run top-38, the same picture as that of top-35 (top-33): the membership
 banks in two columns at the west, the gaps between the columns free of cells beside the banks, with the APB slave,
 registers and counters in the band between the pairs, the spine along the north edge and the four slice abstracts

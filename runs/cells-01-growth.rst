@@ -319,6 +319,11 @@ repair, so the 44 hold buffers came from the first round's hold repair, which in
 reach the top's registers 0.20 ns later; which paths needed them was not traced. The "other" cells are the second
 round's delay cells and pin buffers and the antenna split's buffer.
 
+Release 1.0 (runs slice-42 and top-39) has the final DEFs of slice-41 and top-38 byte for byte, so these counts are
+the release's. The specification gives them by level under Sizes and budgets, with the 20 "other" cells counted
+as what they are: 14 delay cells and 5 slice-pin drivers as hold repair, and the split's buffer as design-rule
+repair.
+
 Not checked
 -----------
 

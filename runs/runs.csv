@@ -97,3 +97,6 @@ top-37,ete_top,rtl 21349dd,6_final (top-36 with the antenna split applied by a s
 slice-41,ete_slice,rtl ee63745,6_final (eco; clean checkout at db71886; final DEF identical to slice-39's; sign-off figures of slice-39),0.024,0.0,0.047,0,0,544585,21935,top-13-tap-balance.rst
 top-38,ete_top,rtl 21349dd,5_1_grt,0.035,0.0,-0.663,0,,,,top-13-tap-balance.rst
 top-38,ete_top,rtl 21349dd,6_final (eco in two rounds; taps balanced again on the extraction; one antenna net split by a buffer; clean checkout at db71886),0.191,0.0,0.044,0,0,500952,25728,top-13-tap-balance.rst
+slice-42,ete_slice,rtl ee63745,6_final (release 1.0; eco; clean checkout at e2d3909; final DEF identical to slice-41's),0.024,0.0,0.047,0,0,544585,21935,release-1.0.txt
+top-39,ete_top,rtl 21349dd,5_1_grt,0.035,0.0,-0.663,0,,,,release-1.0.txt
+top-39,ete_top,rtl 21349dd,6_final (release 1.0; eco in two rounds; clean checkout at e2d3909; final DEF identical to top-38's),0.191,0.0,0.044,0,0,500952,25728,release-1.0.txt
