@@ -196,6 +196,18 @@ build/ete_slice/stamps/views.done: build/ete_slice/stamps/views.inputs build/ete
 power-sources:
 	openroad -python -no_splash -exit scripts/power_sources.py $(TOP_RESULTS)/2_floorplan.odb signoff/ete_top.toml
 
+# Power by group on a sign-off run's inputs (POWER_DIR holds its ete_slice and ete_top folders). The top's
+# table adds the slice's, once for each slice, as sign-off does.
+POWER_DIR ?= $(SIGNOFF_OUT)
+.PHONY: slice-power top-power
+top-power: slice-power
+slice-power top-power: %-power:
+	mkdir -p build/power
+	POWER_SIGNOFF=$(POWER_DIR)/ete_$* POWER_DESIGN=ete_$* POWER_TABLE=build/power/ete_$* \
+	  POWER_LIBERTY=$(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+	  POWER_SLICE_TABLE=build/power/ete_slice.tsv \
+	  openroad -no_init -no_splash -threads 4 -exit flow/common/power_breakdown.tcl
+
 # Floorplan check against a known bad case: the check must fail and name every fault
 .PHONY: check-floorplan-bad
 check-floorplan-bad:

@@ -63,6 +63,8 @@ Record                                 Decision
 ``release-1.0.txt``                    release 1.0: clean checkout at e2d3909 with the corrected
                                        goal, the goal figure recorded, ``make signoff`` and
                                        ``--release`` passing at both levels
+``power-01-breakdown.rst``             where release 1.0's power goes, by group, clock level,
+                                       cell size and fanout, at sign-off's corner and activity
 =====================================  =====================================================
 
 Runs marked stand-in used a throwaway netlist with the real ports and macros, built outside the
