@@ -41,7 +41,7 @@ COMMON = flow/common/tracks.tcl flow/common/fastroute.tcl flow/common/tapcell.tc
 slice_synth = $(SLICE_RTL) flow/ete_slice/config.mk sdc/ete_slice_flow.sdc sdc/ete_slice_ports.tcl
 slice_floorplan = $(COMMON) flow/common/scan_replace.tcl $(filter-out %/targets.tcl,$(wildcard flow/ete_slice/*.tcl))
 slice_place = flow/common/scan_stitch.tcl flow/common/ties.tcl flow/common/resize.tcl flow/common/place.tcl
-slice_cts = flow/common/cts.tcl
+slice_cts = flow/common/cts.tcl flow/common/clock_sizes.tcl flow/common/hold_ports.tcl flow/common/macro_clock.tcl
 slice_grt = flow/common/fastroute.tcl flow/common/route.tcl flow/common/grt_repair.tcl
 slice_route =
 slice_eco = flow/common/eco.tcl flow/common/extract.tcl flow/common/antenna_split.tcl
@@ -51,7 +51,7 @@ top_synth = $(TOP_RTL) flow/ete_top/config.mk sdc/ete_top_flow.sdc sdc/ete_top_p
 top_floorplan = $(COMMON) flow/common/scan_replace.tcl \
   $(filter-out %/targets.tcl %/eco_clock_balance.tcl,$(wildcard flow/ete_top/*.tcl))
 top_place = flow/common/scan_stitch.tcl flow/common/ties.tcl flow/common/resize.tcl flow/common/place.tcl
-top_cts = flow/common/cts.tcl
+top_cts = flow/common/cts.tcl flow/common/clock_sizes.tcl flow/common/hold_ports.tcl flow/common/macro_clock.tcl
 top_grt = flow/common/fastroute.tcl flow/common/route.tcl flow/common/grt_repair.tcl
 top_route =
 top_eco = flow/common/eco.tcl flow/common/extract.tcl flow/common/antenna_split.tcl flow/ete_top/eco_clock_balance.tcl

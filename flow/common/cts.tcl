@@ -8,8 +8,18 @@
 if {[env_var_exists_and_non_empty CLOCK_WIRE_LIMIT]} {
   repair_clock_nets -max_wire_length $::env(CLOCK_WIRE_LIMIT)
 }
+if {[env_var_equals MACRO_CLOCK_EARLY 1]} {
+  source $::env(COMMON_DIR)/macro_clock.tcl
+}
+if {[env_var_exists_and_non_empty CLOCK_LEAF_CELLS] && ![info exists ::clock_sizes_done]} {
+  source $::env(COMMON_DIR)/clock_sizes.tcl
+  set ::clock_sizes_done 1
+}
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
 repair_timing_helper
+if {[env_var_equals HOLD_PORT_FOLD 1]} {
+  source $::env(COMMON_DIR)/hold_ports.tcl
+}
 detailed_placement

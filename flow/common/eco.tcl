@@ -183,7 +183,8 @@ foreach inst [$block getInsts] {
 # until they are routed: a repair to +0.021 ns read -0.799 ns once routed and extracted (run slice-25), so
 # setup keeps 0.3 ns in hand.
 set setup_margin 0.3
-set hold_margin 0.05
+# ECO_HOLD_MARGIN: the hold slack that the repair leaves, which the round's own routing takes part of
+set hold_margin [expr {[env_var_exists_and_non_empty ECO_HOLD_MARGIN] ? $::env(ECO_HOLD_MARGIN) : 0.05}]
 remove_fillers
 set ::eco_hook 1
 source $::env(FASTROUTE_TCL)

@@ -98,8 +98,24 @@ export CTS_BUF_DISTANCE = 100
 # No dummy loads: they only add capacitance to leaf buffers, and the tree came out the same without them
 # (424 cells of the slice, runs/cells-01-growth.rst)
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers 100 -sink_clustering_size 8 \
-  -sink_clustering_max_diameter 100 -balance_levels -dont_use_dummy_load
+  -sink_clustering_max_diameter 100 -balance_levels -dont_use_dummy_load \
+  -root_buf sg13g2_buf_16 -buf_list sg13g2_buf_16 -sink_clustering_buffer sg13g2_buf_16
+# The tree is built and balanced on buf_16, then sized by level and by each net's span in um
+# (flow/common/clock_sizes.tcl). The reaches keep a routed clock net under about 100 ps of slew at the typical
+# corner, against 150 ps: buf_4 drives up to about 60 fF and buf_8 about 120 fF, at 0.3 fF/um routed.
+export CLOCK_LEAF_CELLS = sg13g2_buf_4 150 sg13g2_buf_8 350
+export CLOCK_BRANCH_CELLS = sg13g2_buf_8 350
+# A port buffer behind a hold buffer goes (flow/common/hold_ports.tcl)
+export HOLD_PORT_FOLD = 1
+# The translation macros are clocked ahead of the registers, without the tree builder's delay chain
+# (flow/common/macro_clock.tcl): at the tree stage that halved the hold buffers and took setup from +0.80 ns to
+# +1.50 ns, since the macros' read path was the slice's longest
+export MACRO_CLOCK_EARLY = 1
+export MACRO_CLOCK_PIN = A_CLK
 export HOLD_SLACK_MARGIN = 0.05
+# The last repair's routing took hold from +0.050 ns to +0.031 ns with the tree sized by level (run slice-43), so
+# that repair keeps 0.07 ns
+export ECO_HOLD_MARGIN = 0.07
 # Placement estimates read the long configuration paths 0.4 to 0.7 ns better than global route did, and the
 # routed slice read 0.6 ns worse than global route again (-0.845 ns extracted against -0.216 ns, run slice-25)
 export SETUP_SLACK_MARGIN = 0.5

@@ -7,6 +7,10 @@
 # in front of its tap buffer, except the banks, which are held BANK_CLOCK_LEAD early: an early macro clock
 # gives the 6.5 ns read more of the cycle and eases the macros' hold on their inputs.
 set block [ord::get_db_block]
+if {[env_var_exists_and_non_empty CLOCK_LEAF_CELLS]} {
+  source $::env(COMMON_DIR)/clock_sizes.tcl
+  set ::clock_sizes_done 1
+}
 estimate_parasitics -placement
 if {[env_var_exists_and_non_empty CLOCK_SPLIT_SLEW]} {
   source $::env(FLOW_DIR)/clock_split.tcl

@@ -158,5 +158,6 @@ set tap_nets [lmap tap [dict values $::clock_taps] {[[$tap findITerm X] getNet] 
 set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets \
   -distance_between_buffers $::env(CTS_BUF_DISTANCE) -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) -balance_levels -dont_use_dummy_load \
+  -root_buf $::env(CTS_BUILD_CELL) -buf_list $::env(CTS_BUILD_CELL) -sink_clustering_buffer $::env(CTS_BUILD_CELL) \
   -clk_nets [join [concat $tap_nets $gated [list $apb_net]]]]
 puts "clock_trunk: tree built on [llength $tap_nets] taps, [llength $gated] gated nets and $apb_net"

@@ -125,6 +125,11 @@ export CTS_BUF_DISTANCE = 100
 # A spine tap's registers spread over a slice's width, and leaf wires up to the tree builder's choice gave 731 ps
 # of clock slew at the typical corner (run top-13). Clusters stay within 100 um, as in the slice.
 export CTS_CLUSTER_DIAMETER = 100
+# The tree below the taps is built and balanced on buf_16, then sized by level and span before the taps are
+# balanced, as in the slice (flow/common/clock_sizes.tcl)
+export CTS_BUILD_CELL = sg13g2_buf_16
+export CLOCK_LEAF_CELLS = sg13g2_buf_4 150 sg13g2_buf_8 350
+export CLOCK_BRANCH_CELLS = sg13g2_buf_8 350
 # Long last-level nets of the tree get buffers before the taps are balanced (clock_split.tcl): a net whose
 # slowest load reads over 0.12 ns at the slow corner on placement estimates, for loads over 150 um from its
 # driver. One such net read 0.28 ns at placement and 0.58 ns at sign-off at the typical corner (run top-19).
@@ -132,6 +137,9 @@ export CLOCK_SPLIT_CELL = sg13g2_buf_16
 export CLOCK_SPLIT_SLEW = 0.12
 export CLOCK_SPLIT_REACH = 150
 # Delay cells for the taps, with a first guess of their step at the slow corner in ns
+# A frame input's port buffer goes where hold repair has put a delay cell in front of it
+# (flow/common/hold_ports.tcl)
+export HOLD_PORT_FOLD = 1
 export BALANCE_CELLS = sg13g2_dlygate4sd3_1 0.6 sg13g2_buf_2 0.12
 export BANK_CLOCK_LEAD = 0.5
 export HOLD_SLACK_MARGIN = 0.05
