@@ -159,6 +159,14 @@ if {$sdc_on_extraction} {
   }
 }
 report_slack before
+# The fanout count crashes (signal 11 in CheckFanouts::check) unless a fanout report has run first: round 2 of run
+# top-40 stopped there, where round 1 had left setup and hold met and the count was reached. The report sets the
+# checks up.
+if {$eco_round > 1} {
+  sta::redirect_string_begin
+  report_check_types -max_fanout -violators
+  sta::redirect_string_end
+}
 if {$eco_round > 1 && [sta::worst_slack -max] >= 0 && [sta::worst_slack -min] >= 0
     && [sta::max_capacitance_violation_count] == 0 && [sta::max_slew_violation_count] == 0
     && [sta::max_fanout_violation_count] == 0} {
