@@ -65,6 +65,9 @@ Record                                 Decision
                                        ``--release`` passing at both levels
 ``power-01-breakdown.rst``             where release 1.0's power goes, by group, clock level,
                                        cell size and fanout, at sign-off's corner and activity
+``power-02-clock-plan.rst``            the clock trees built on buf_16, then sized by level and
+                                       by each net's span; macros clocked ahead of the tree's
+                                       delay chain; port buffers behind hold buffers removed
 =====================================  =====================================================
 
 Runs marked stand-in used a throwaway netlist with the real ports and macros, built outside the

@@ -100,3 +100,6 @@ top-38,ete_top,rtl 21349dd,6_final (eco in two rounds; taps balanced again on th
 slice-42,ete_slice,rtl ee63745,6_final (release 1.0; eco; clean checkout at e2d3909; final DEF identical to slice-41's),0.024,0.0,0.047,0,0,544585,21935,release-1.0.txt
 top-39,ete_top,rtl 21349dd,5_1_grt,0.035,0.0,-0.663,0,,,,release-1.0.txt
 top-39,ete_top,rtl 21349dd,6_final (release 1.0; eco in two rounds; clean checkout at e2d3909; final DEF identical to top-38's),0.191,0.0,0.044,0,0,500952,25728,release-1.0.txt
+slice-43,ete_slice,rtl ee63745,6_final (tree leaves buf_4 and branches buf_8 throughout; eco; the flow's figures; signoff failed clocks on 245.62 ps of clock slew),0.280,0.0,0.031,0,,,,power-02-clock-plan.rst
+slice-44,ete_slice,rtl ee63745,5_1_grt,0.297,0.0,0.020,0,,,,power-02-clock-plan.rst
+slice-44,ete_slice,rtl ee63745,6_final (tree sized by level and span; macros clocked early; eco; clean checkout at 94b8370),0.405,0.0,0.051,0,0,499067,21945,power-02-clock-plan.rst

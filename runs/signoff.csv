@@ -3,18 +3,18 @@ ete_slice,bench_latency_cycles,14
 ete_slice,bench_slice_mpps,23.002
 ete_slice,bench_workload_from_ns,12458
 ete_slice,bench_workload_to_ns,31458.8
-ete_slice,cell_area_um2,544585
+ete_slice,cell_area_um2,499067
 ete_slice,core_area_um2,1.4625e+06
 ete_slice,die_area_um2,1.51599e+06
 ete_slice,excepted_endpoints,0
 ete_slice,exceptions,4
-ete_slice,hold_slack_ns,0.047308
+ete_slice,hold_slack_ns,0.051118
 ete_slice,period_ns,8.695
-ete_slice,power_mw,23.8775
-ete_slice,setup_slack_ns,0.02373
+ete_slice,power_mw,19.7109
+ete_slice,setup_slack_ns,0.404809
 ete_slice,synth_cells,15988
 ete_slice,timed_endpoints,21737
-ete_slice,wire_length_um,2.08764e+06
+ete_slice,wire_length_um,2.06559e+06
 ete_top,aspect_ratio,4.38986
 ete_top,bench_latency_cycles,14
 ete_top,bench_slice_mpps,23.002

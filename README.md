@@ -18,6 +18,15 @@ at 4862dee on the same build, with no stage rebuilt, printed MAKE SIGNOFF PASS: 
 --release` at 4862dee on that build gives SIGNOFF PASS at both levels (`runs/release-1.0.txt`). Every figure below
 comes from that build unless its row names another; the commits after 4862dee change only documents and run records.
 
+**Release 1.1 (power and area recovery) is in progress and not signed off.** Its flow is on `main` from commit
+94b8370: the clock trees are built on `sg13g2_buf_16` and then sized by level and by each net's span, the
+translation macros are clocked ahead of the tree's delay chain, and port buffers behind hold buffers are removed
+(`runs/power-02-clock-plan.rst`). In run slice-44 (a fresh clone of 94b8370, empty build folder) the slice passes
+every sign-off check but `record`, at 19.711 mW (23.877 mW in release 1.0), 499,067 um2 of standard cells
+(544,585 um2), setup +0.405 ns and hold +0.051 ns; its figures are recorded in `runs/signoff.csv`. The top of that
+run stopped on a tool crash in the second round of its last repair, fixed in commit 2b7a1a1; the figures below
+are still release 1.0's until the top has been signed off.
+
 ## Targets and results
 
 | Target | Specification | Measured | Run (release 1.0, commit 4862dee) |
