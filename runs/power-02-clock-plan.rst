@@ -164,4 +164,4 @@ hold, 2 pins over the fanout limit). The same crash came back on a copy of that 
 report ran before the count, which ``flow/common/eco.tcl`` now does (commit 2b7a1a1). The build went on at that
 commit: the slice's last repair ran again (its input changed), then the top's.
 
-TOP RESULTS
+The top at commit 2b7a1a1 is being built; its figures are not in yet.
