@@ -1,7 +1,8 @@
 // The decision turns the translation result and the parsed tags into the frame's edit, a
 // count of original tags to remove and of new tags to insert at byte 12. We plan and build the
 // edit for both values of the untagged bit before the membership response arrives, so the
-// response only picks one. Decisions then wait in order for the rewriter.
+// response only picks one. Frames wait in order for their response, and decisions then wait
+// in order for the rewriter.
 module ete_decision (
   input  logic              clk,
   input  logic              rst_n,
@@ -44,7 +45,9 @@ module ete_decision (
   output logic              evt_valid,
   output logic [2:0]        evt_port,
   output logic              evt_discard,
-  output logic              evt_edit
+  output logic              evt_edit,
+
+  output logic [1:0]        requests
 );
 
   localparam logic [1:0] ACTION_PUSH = 2'd1;
@@ -56,24 +59,99 @@ module ete_decision (
   localparam logic [1:0] SOURCE_OUTER = 2'd2;
   localparam logic [1:0] SOURCE_INNER = 2'd3;
 
-  // plan stage, the action on the parsed tags
-  logic plan_valid;
-  logic build_valid;
+  // a frame's parse and lookup results, complete
   logic lookup_pending;
-  logic plan_load;
-  logic build_load;
-  logic decide;
+  logic arrive;
 
-  assign plan_load  = (lookup_pending || lookup_done) && parse_done && (!plan_valid || build_load);
-  assign build_load = plan_valid && (!build_valid || decide);
+  assign arrive = (lookup_pending || lookup_done) && parse_done;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       lookup_pending <= 1'b0;
     end else begin
-      lookup_pending <= (lookup_pending || lookup_done) && !plan_load;
+      lookup_pending <= (lookup_pending || lookup_done) && !arrive;
     end
   end
+
+  // Results wait here while the plan stage is full, because the next frame's parse and lookup
+  // load over the inputs. With four frames in flight at most, two can be waiting.
+  localparam int RESULT_WIDTH = 109;
+
+  logic [RESULT_WIDTH-1:0] result_in;
+  logic [RESULT_WIDTH-1:0] result;
+  logic [RESULT_WIDTH-1:0] waiting_first;
+  logic [RESULT_WIDTH-1:0] waiting_second;
+  logic [1:0]              waiting;
+  logic                    plan_valid;
+  logic                    build_valid;
+  logic                    plan_load;
+  logic                    build_load;
+  logic                    decide;
+  logic                    push;
+  logic                    pop;
+
+  assign result_in  = {lookup_hit, lookup_action, lookup_double, lookup_select, lookup_s_tci, lookup_c_tci,
+                       parse_port, parse_outer, parse_inner, parse_outer_found, parse_inner_found, parse_short};
+  assign result     = waiting != 2'd0 ? waiting_first : result_in;
+  assign plan_load  = (waiting != 2'd0 || arrive) && (!plan_valid || build_load);
+  assign build_load = plan_valid && (!build_valid || decide);
+  assign pop        = plan_load && waiting != 2'd0;
+  assign push       = arrive && !(plan_load && waiting == 2'd0);
+
+  logic first_load;
+  logic second_load;
+  logic first_clock;
+  logic second_clock;
+
+  assign first_load  = (pop && waiting == 2'd2) || (push && (waiting == 2'd0 || (pop && waiting == 2'd1)));
+  assign second_load = push && (waiting == 2'd1 ? !pop : pop);
+
+  ete_clock_gate u_first_gate (
+    .clk     (clk),
+    .en      (first_load),
+    .test_en (scan_en),
+    .gclk    (first_clock)
+  );
+
+  ete_clock_gate u_second_gate (
+    .clk     (clk),
+    .en      (second_load),
+    .test_en (scan_en),
+    .gclk    (second_clock)
+  );
+
+  always_ff @(posedge first_clock) begin
+    waiting_first <= pop && waiting == 2'd2 ? waiting_second : result_in;
+  end
+
+  always_ff @(posedge second_clock) begin
+    waiting_second <= result_in;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      waiting <= '0;
+    end else begin
+      waiting <= waiting + 2'(push) - 2'(pop);
+    end
+  end
+
+  // plan stage, the action on the parsed tags
+  logic              frame_hit;
+  logic [1:0]        frame_action;
+  logic              frame_double;
+  logic              frame_select;
+  logic [15:0]       frame_s_tci;
+  logic [15:0]       frame_c_tci;
+  logic [4:0]        frame_port;
+  logic [31:0]       frame_outer;
+  logic [31:0]       frame_inner;
+  logic              frame_outer_found;
+  logic              frame_inner_found;
+  logic              frame_short;
+
+  assign {frame_hit, frame_action, frame_double, frame_select, frame_s_tci, frame_c_tci,
+          frame_port, frame_outer, frame_inner, frame_outer_found, frame_inner_found, frame_short} = result;
 
   logic [1:0] tags_in;
   logic [1:0] action;
@@ -85,11 +163,11 @@ module ete_decision (
   logic [2:0] remaining;
   logic [1:0] selected_tag;
 
-  assign tags_in      = 2'(parse_outer_found) + 2'(parse_inner_found);
-  assign action       = lookup_hit ? lookup_action : 2'd0;
-  assign count        = lookup_double ? 2'd2 : 2'd1;
+  assign tags_in      = 2'(frame_outer_found) + 2'(frame_inner_found);
+  assign action       = frame_hit ? frame_action : 2'd0;
+  assign count        = frame_double ? 2'd2 : 2'd1;
   assign limited      = count < tags_in ? count : tags_in;
-  assign selected_tag = lookup_select ? SOURCE_C : SOURCE_S;
+  assign selected_tag = frame_select ? SOURCE_C : SOURCE_S;
 
   always_comb begin
     removed   = 2'd0;
@@ -98,7 +176,7 @@ module ete_decision (
     case (action)
       ACTION_PUSH: begin
         added     = count;
-        first_new = lookup_double ? SOURCE_S : selected_tag;
+        first_new = frame_double ? SOURCE_S : selected_tag;
       end
       ACTION_POP: begin
         removed = limited;
@@ -148,7 +226,7 @@ module ete_decision (
         insert = 2'd1;
       end
 
-      if (parse_short) begin
+      if (frame_short) begin
         remove = 2'd0;
         insert = 2'd0;
       end
@@ -164,9 +242,9 @@ module ete_decision (
   logic same_c_outer;
   logic same_c_inner;
 
-  assign same_s_outer = {s_tpid, lookup_s_tci[11:0]} == {parse_outer[31:16], parse_outer[11:0]};
-  assign same_c_outer = {c_tpid, lookup_c_tci[11:0]} == {parse_outer[31:16], parse_outer[11:0]};
-  assign same_c_inner = {c_tpid, lookup_c_tci} == parse_inner;
+  assign same_s_outer = {s_tpid, frame_s_tci[11:0]} == {frame_outer[31:16], frame_outer[11:0]};
+  assign same_c_outer = {c_tpid, frame_c_tci[11:0]} == {frame_outer[31:16], frame_outer[11:0]};
+  assign same_c_inner = {c_tpid, frame_c_tci} == frame_inner;
 
   logic [1:0][1:0] plan_remove_q;
   logic [1:0][1:0] plan_insert_q;
@@ -200,12 +278,12 @@ module ete_decision (
                      || (plan_source[u] == SOURCE_C && same_c_outer);
     end
     plan_same_inner_q <= same_c_inner;
-    plan_port_q       <= parse_port;
-    plan_remap_q      <= remap[parse_port[2:0]];
-    plan_s_tci_q      <= lookup_s_tci;
-    plan_c_tci_q      <= lookup_c_tci;
-    plan_outer_q      <= parse_outer;
-    plan_inner_q      <= parse_inner;
+    plan_port_q       <= frame_port;
+    plan_remap_q      <= remap[frame_port[2:0]];
+    plan_s_tci_q      <= frame_s_tci;
+    plan_c_tci_q      <= frame_c_tci;
+    plan_outer_q      <= frame_outer;
+    plan_inner_q      <= frame_inner;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -306,18 +384,18 @@ module ete_decision (
     end
   end
 
-  // Requests outstanding at the top. A response with none outstanding is ignored, so a
-  // response still in flight from before a reset of the slice alone cannot shift the order.
-  logic [1:0] outstanding;
-  logic       response;
+  // Requests outstanding at the top, three at most since the flow control waits on this count.
+  // A response with none outstanding is ignored, so a response still in flight from before a
+  // reset of the slice alone cannot shift the order.
+  logic response;
 
-  assign response = mbr_rsp_valid && outstanding != 2'd0;
+  assign response = mbr_rsp_valid && requests != 2'd0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      outstanding <= '0;
+      requests <= '0;
     end else begin
-      outstanding <= outstanding + 2'(mbr_req_valid) - 2'(response);
+      requests <= requests + 2'(mbr_req_valid) - 2'(response);
     end
   end
 

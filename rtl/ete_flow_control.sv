@@ -37,7 +37,8 @@ module ete_flow_control (
   input  logic         mac_ready,
   input  logic [2:0]   stored,
   input  logic         shrink_if_ready,
-  input  logic         grow_if_stall
+  input  logic         grow_if_stall,
+  input  logic [1:0]   requests
 );
 
   // Backlog limit for a new frame in cycles. The rewriter may start it one cycle late and the
@@ -218,7 +219,9 @@ module ete_flow_control (
   assign fit_now   = fits_within[late_idle];
   assign fit_beat  = eop_cancel ? fit_now : fits_within[late_beat];
 
-  // one lookup in four cycles, four frames in flight
+  // One lookup in four cycles, four frames in flight and three membership requests outstanding.
+  // A first beat sends its request two cycles after the transfer, and the two first beats before
+  // it are already excluded, so the count seen here is complete.
   logic sop_previous;
   logic open_slot;
   logic space;
@@ -232,7 +235,7 @@ module ete_flow_control (
     end
   end
 
-  assign open_slot  = !(in_valid && in_sop) && !sop_previous && frames != 3'd4;
+  assign open_slot  = !(in_valid && in_sop) && !sop_previous && frames != 3'd4 && requests != 2'd3;
   assign space      = hold_count + 5'(in_valid) <= 5'd14;
   assign eop_cancel = limit_known && possible[latest_id] && fits(bm_bytes, limit_double);
   assign first_ok   = open_slot && space;

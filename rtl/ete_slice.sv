@@ -116,6 +116,7 @@ module ete_slice #(
   logic [2:0]   stored;
   logic         shrink_if_ready;
   logic         grow_if_stall;
+  logic [1:0]   requests;
 
   ete_flow_control u_flow (
     .clk             (core_clk),
@@ -148,7 +149,8 @@ module ete_slice #(
     .mac_ready       (mac_ready),
     .stored          (stored),
     .shrink_if_ready (shrink_if_ready),
-    .grow_if_stall   (grow_if_stall)
+    .grow_if_stall   (grow_if_stall),
+    .requests        (requests)
   );
 
   // parser and lookup
@@ -269,7 +271,8 @@ module ete_slice #(
     .evt_valid         (evt_valid),
     .evt_port          (evt_port),
     .evt_discard       (evt_discard),
-    .evt_edit          (evt_edit)
+    .evt_edit          (evt_edit),
+    .requests          (requests)
   );
 
   // hold buffer
