@@ -23,6 +23,8 @@ configuration to its reset values. When it ends, the top and every slice clear a
 takes 512 ``core_clk`` cycles. Until that sweep is done the core is not ready: every ``bm*_ready`` and ``mac*_valid``
 is low, no counter event is counted, and an APB access to core-domain state ends with ``apb_pslverr``. The core becomes
 ready at most 530 ``core_clk`` cycles after ``core_rst_n`` rises, and ``STATUS.core_ready`` shows it in the APB domain.
+The slice's own ``core_rst_n`` is an asynchronous reset that clears its registers and outputs at once, although the top
+drives it synchronously.
 
 After the core becomes ready, each slice accepts and drops beats on its ``bm`` port until the first beat with
 ``sop``, without a lookup or a counter event, because the buffer manager may still be in the middle of a frame. A MAC
@@ -58,7 +60,7 @@ Field           Width Meaning
                       0 on other output beats.
 =============== ===== =====================================================================================
 
-Frames exclude the FCS. Byte 0 of a frame is byte 0 of its ``sop`` beat, and each beat but the last holds 16 bytes. In
+Frames exclude the FCS. A frame may have any length from 1 byte. Byte 0 of a frame is byte 0 of its ``sop`` beat, and each beat but the last holds 16 bytes. In
 the ``eop`` beat, data bytes past the end of the frame are undefined, on input and on output, and so is every field of a
 beat while ``valid`` is low.
 
@@ -76,13 +78,13 @@ backlog needs, whatever the cause (extra beats from pushes, the lookup spacing o
 ``mac_ready`` stalls), and keeps them until the backlog is gone.
 
 A stream of frames of one length of 60 bytes or more, all with the same action, is accepted at line rate: with
-``mac_ready`` high, the slice transfers one output beat in every cycle while it has input. Where lengths and actions
-mix, the flow-control rule of the design specification may add an idle input cycle between frames (a 64-byte frame
-without a push followed by an 87-byte frame with PUSH 1 takes one), which never lengthens the latency past the bound. Back-to-back 60-byte frames with a double push therefore leave at one frame every five
-cycles (23 Mpps). Shorter frames are edited correctly at a lower rate, since the slice starts at most one lookup in four
+``mac_ready`` high, each frame takes as many cycles as the larger of its input and output beat counts. Where lengths and
+actions mix, the flow-control rule of the design specification may add an idle input cycle between frames, which never
+lengthens the latency past the bound. Back-to-back 60-byte frames with a double push therefore leave at one frame every
+five cycles (23 Mpps). Shorter frames are edited correctly at a lower rate, since the slice starts at most one lookup in four
 cycles.
 
-An output frame may have idle cycles between its beats when its input beats had them. ``mac_valid`` never rises for a
+While ``mac_ready`` is high, an output frame has idle cycles between its beats only where its input beats had them. ``mac_valid`` never rises for a
 frame that is discarded.
 
 Membership, configuration and event ports of the slice
@@ -117,7 +119,7 @@ Port           Dir   Width Meaning
 ``cfg_sel``    in    1     One-cycle request to this slice
 ``cfg_write``  in    1     1 for a write, 0 for a read
 ``cfg_addr``   in    11    Bit 10 set: translation entry, way ``cfg_addr[9]``, index ``cfg_addr[8:0]``.
-                           Bit 10 clear: slice register ``cfg_addr[5:0]``.
+                           Bit 10 clear: slice register ``cfg_addr[5:0]``, bits 9:6 ignored.
 ``cfg_wdata``  in    64    Write data (a register uses bits 31:0)
 ``cfg_ack``    out   1     One-cycle completion, for reads and writes
 ``cfg_rdata``  out   64    Read data in the ``cfg_ack`` cycle, zero in every other cycle
@@ -142,7 +144,7 @@ Port                Dir   Width Meaning
 ``evt_edit``        out   1     The frame leaves with bytes that differ from those that arrived
 =================== ===== ===== =====================================================================
 
-A frame gives exactly one event, with at most one of ``evt_discard`` and ``evt_edit`` set. Frames dropped after a core
+A frame gives exactly one event, with at most one of ``evt_discard`` and ``evt_edit`` set. Events come in frame order. Frames dropped after a core
 reset before the first ``sop`` give none.
 
 Scan ports
@@ -188,7 +190,8 @@ Errors
 ^^^^^^
 
 An access to a core-domain register ends with ``apb_pslverr`` high and has no effect when the core is not ready at its
-start, or when the core's reset is seen while the access is waiting. An access that the core has already carried out
+start, or when the core's reset is seen while the access is waiting. An access is refused when ``STATUS.core_ready``, as
+the APB side sees it, is 0 during it. That status follows the core by two or three ``apb_clk`` cycles. An access that the core has already carried out
 when its reset comes may instead complete normally. In the slice window (0x2000 to 0x23FF) an unused register reads 0
 with the timing of a slice register. A write to ``TBL_ADDR``, ``TBL_DATA_LO``,
 ``TBL_DATA_HI`` or ``TBL_CMD`` while ``TBL_CMD.busy`` is set ends with ``apb_pslverr`` and has no effect.
@@ -206,11 +209,13 @@ Address                Name        Access Contents
 0x0018                 TBL_DATA_HI RW     Table data [63:32]; reset 0
 0x001C                 TBL_CMD     RW     Write: [1:0] op (1 write, 2 read, others ignored), [8] table
                                           (0 translation, 1 membership). Read: [31] ``busy``, [8] and [1:0]
-                                          as last written.
+                                          as last written. Other ops start nothing and leave ``busy`` clear.
 0x1000 + 8p            DISC_CNT    RO     Frames to port p discarded (p = 0 to 31)
 0x1004 + 8p            EDIT_CNT    RO     Frames to port p edited
 0x2000 + 0x100 s + 4 r slice reg   RW     Register r of slice s (below)
 ====================== =========== ====== ====================================================================
+
+Unused bits of every register read 0 (``TBL_ADDR[31:12]`` and the bits of ``TBL_CMD`` not listed, for example).
 
 Table access
 ^^^^^^^^^^^^
@@ -218,7 +223,8 @@ Table access
 Tables are reached indirectly. Software writes ``TBL_ADDR`` and, for a write, ``TBL_DATA_LO`` and ``TBL_DATA_HI``, then
 ``TBL_CMD``. ``busy`` is set by the ``TBL_CMD`` write and clears when the operation is done, at most 24 ``core_clk``
 cycles after the core has taken the ``TBL_CMD`` write. A read leaves its result in ``TBL_DATA_LO`` and ``TBL_DATA_HI``.
-Software polls ``busy``; the bus is never stalled by a table operation.
+Software polls ``busy``; the bus is never stalled by a table operation. A register write takes effect before
+``apb_pready`` of its access, and a table write before ``busy`` clears.
 
 ============== ===================================== ==========================================================
 Table          ``TBL_ADDR``                          Data
@@ -277,12 +283,13 @@ r         Name     Contents                                                     
 0x11 + 2i REMAP_HI Entries 8 to 15, entry e at [4(e-8)+3:4(e-8)]                 0xFEDC_BA98
 ========= ======== ============================================================= ===========
 
-Unused bits read 0. A remap entry is indexed by the tag's {PCP, DEI} (TCI bits 15:12) and gives the new {PCP, DEI}.
+A remap entry is indexed by the tag's {PCP, DEI} (TCI bits 15:12) and gives the new {PCP, DEI}.
 
 Counters
 ^^^^^^^^
 
-Each counter is 32 bits and wraps. A read takes the counter's value in the core cycle in which the core latches the
+Each counter is 32 bits and wraps. A frame's event is included in its counter from the third cycle after ``evt_valid``
+at the slice. A read takes the counter's value in the core cycle in which the core latches the
 request, so it includes every event counted before that cycle and none counted in it or later. Events of the same
 cycle from different slices are all counted.
 
@@ -300,6 +307,8 @@ Membership write and lookups in the same VLAN       Each slice sees the old or t
 Counter increment and a read of that counter        The read returns the value before the increment of the latch cycle.
 Two slices' events for ports of the same counter    Cannot happen: each port belongs to one slice.
 Write to a table register while ``busy``            ``apb_pslverr``, no effect
+Read of ``TBL_DATA_LO`` or ``TBL_DATA_HI`` while    Old or new bytes, in any mix, because the result is loaded one slice's
+``busy``                                            byte lane at a time
 APB access while the core is in reset or clearing   ``apb_pslverr``, no effect
 Core reset while an access waits for the core       ``apb_pslverr``, or normal completion when the core finished the
                                                     access before the APB side saw the reset; the core's registers

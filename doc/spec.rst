@@ -114,10 +114,12 @@ an output beat (the extra beat of a push, or the tail of a shrinking frame) leav
 The TPIDs of new tags are read from the slice's registers when the edit is built, in cycle 6, so a TPID write takes
 effect for every frame whose edit is built after the write.
 The remap row of the frame's port is read a cycle earlier, when the plan is made in cycle 5, so a remap write takes
-effect for every frame planned after the write.
+effect for every frame planned after the write. When beat 1 comes in cycle k > 1, the plan is made in cycle k + 2 at
+the earliest, and the edit in the cycle after the plan.
 
 Lookups are issued one per frame, at most one in four cycles, with up to three in flight. Membership responses return
-in order because each slice has its own banks. A response that arrives with no request outstanding, as can happen
+in order because each slice has its own banks. The slice relies only on that order. While a frame waits for its
+response, up to two later frames keep their parse and lookup results in a queue ahead of the plan stage. A response that arrives with no request outstanding, as can happen
 when only the slice's reset pipeline has just acted, is ignored.
 
 A frame shorter than 12 bytes still has a lookup, a membership check and an event, but is never edited.
@@ -133,7 +135,8 @@ owes. The first beat of a frame is accepted only when
 
 - the backlog is at most 11 cycles,
 - no first beat was accepted in the two cycles before,
-- at most four frames are in the slice, and
+- at most four frames are in the slice,
+- fewer than three membership requests are outstanding, and
 - the hold buffer and the input register hold at most 14 beats together.
 
 Other beats wait only for room in the hold buffer. Because the backlog includes the FIFO and the stalls, a

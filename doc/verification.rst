@@ -210,9 +210,8 @@ Case Covered by                                                 Last result and 
 3    ``corner``, double tags with gaps before beat 1            Pass
 4    floorplan check in CI, ``make strip-check``                Channels 39.04 to 39.52 um, utilization 53.9%
                                                                 (slice-42, top-39)
-5    ``apb``, 60 clock phases                                   Pass, seen 5 to 7 and 7 to 8 cycles. The bench accepts
-                                                                4 to 7 and 6 to 10, and 4 more after a core-domain
-                                                                access, which is looser than the table.
+5    ``apb``, 60 clock phases                                   Pass, seen 5 to 7 and 7 to 8 cycles. The testbench
+                                                                holds the interface table's ranges exactly.
 6    ``reset_core``, ``reset_apb``, ``reset_both``              Pass
 7    scan shift, reset-pipeline registers at 0 and 1            Pass (final netlists of slice-42 and top-39)
 8    ``corner``, 1 to 20 bytes, POP 2 and SWAP 2 on 0 to 2 tags Pass
