@@ -213,7 +213,7 @@ slice-power top-power: %-power:
 check-floorplan-bad:
 	tests/cases/floorplan_bad/run.sh
 
-# Continuous integration (README): the function checks of both levels, the slice through global placement
+# Continuous integration (README): the function checks of both levels, the slice testbench, the slice through global placement
 # with its floorplan check, and sign-off's early checks on the placed slice and the synthesized top
 SIGNOFF_JOBS ?= 6
 .PHONY: ci ci-function ci-flow ci-early

@@ -4,7 +4,7 @@ cd "$(dirname "$0")/.."
 mkdir -p build/ci
 passed=0
 failed=0
-for step in ci-function ci-flow ci-early; do
+for step in ci-function bench-slice ci-flow ci-early; do
   echo "=== $step"
   if make --no-print-directory "$step" 2>&1 | tee "build/ci/$step.log"; then
     status=${PIPESTATUS[0]}
