@@ -119,7 +119,8 @@ the earliest, and the edit in the cycle after the plan.
 
 Lookups are issued one per frame, at most one in four cycles, with up to three in flight. Membership responses return
 in order because each slice has its own banks. The slice relies only on that order. While a frame waits for its
-response, up to two later frames keep their parse and lookup results in a queue ahead of the plan stage. A response that arrives with no request outstanding, as can happen
+response, the next frame's parse and lookup result waits in a register ahead of the plan stage. One register is
+enough, because every frame from the one that waits onwards has its request outstanding. A response that arrives with no request outstanding, as can happen
 when only the slice's reset pipeline has just acted, is ignored.
 
 A frame shorter than 12 bytes still has a lookup, a membership check and an event, but is never edited.

@@ -73,66 +73,47 @@ module ete_decision (
     end
   end
 
-  // Results wait here while the plan stage is full, because the next frame's parse and lookup
-  // load over the inputs. With four frames in flight at most, two can be waiting.
+  // A result waits here while the plan stage is full, because the next frame's parse and lookup
+  // load over the inputs. The plan stage is full only while the build waits for its response, and
+  // responses come in order, so the build, plan and waiting frames all have requests outstanding.
+  // With three outstanding at most, one waiting result is enough.
   localparam int RESULT_WIDTH = 109;
 
   logic [RESULT_WIDTH-1:0] result_in;
   logic [RESULT_WIDTH-1:0] result;
-  logic [RESULT_WIDTH-1:0] waiting_first;
-  logic [RESULT_WIDTH-1:0] waiting_second;
-  logic [1:0]              waiting;
+  logic [RESULT_WIDTH-1:0] waiting_result;
+  logic                    waiting;
+  logic                    wait_load;
+  logic                    wait_clock;
   logic                    plan_valid;
   logic                    build_valid;
   logic                    plan_load;
   logic                    build_load;
   logic                    decide;
-  logic                    push;
-  logic                    pop;
 
   assign result_in  = {lookup_hit, lookup_action, lookup_double, lookup_select, lookup_s_tci, lookup_c_tci,
                        parse_port, parse_outer, parse_inner, parse_outer_found, parse_inner_found, parse_short};
-  assign result     = waiting != 2'd0 ? waiting_first : result_in;
-  assign plan_load  = (waiting != 2'd0 || arrive) && (!plan_valid || build_load);
+  assign result     = waiting ? waiting_result : result_in;
+  assign plan_load  = (waiting || arrive) && (!plan_valid || build_load);
   assign build_load = plan_valid && (!build_valid || decide);
-  assign pop        = plan_load && waiting != 2'd0;
-  assign push       = arrive && !(plan_load && waiting == 2'd0);
+  assign wait_load  = arrive && (waiting || !plan_load);
 
-  logic first_load;
-  logic second_load;
-  logic first_clock;
-  logic second_clock;
-
-  assign first_load  = (pop && waiting == 2'd2) || (push && (waiting == 2'd0 || (pop && waiting == 2'd1)));
-  assign second_load = push && (waiting == 2'd1 ? !pop : pop);
-
-  ete_clock_gate u_first_gate (
+  ete_clock_gate u_wait_gate (
     .clk     (clk),
-    .en      (first_load),
+    .en      (wait_load),
     .test_en (scan_en),
-    .gclk    (first_clock)
+    .gclk    (wait_clock)
   );
 
-  ete_clock_gate u_second_gate (
-    .clk     (clk),
-    .en      (second_load),
-    .test_en (scan_en),
-    .gclk    (second_clock)
-  );
-
-  always_ff @(posedge first_clock) begin
-    waiting_first <= pop && waiting == 2'd2 ? waiting_second : result_in;
-  end
-
-  always_ff @(posedge second_clock) begin
-    waiting_second <= result_in;
+  always_ff @(posedge wait_clock) begin
+    waiting_result <= result_in;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      waiting <= '0;
+      waiting <= 1'b0;
     end else begin
-      waiting <= waiting + 2'(push) - 2'(pop);
+      waiting <= wait_load || (waiting && !plan_load);
     end
   end
 

@@ -92,3 +92,9 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement; the RTL ties the scan outputs low"
+
+# The slice alone with late membership answers, which the top's fixed 6 cycles never give
+[[extra_bench]]
+top = "ete_slice_tb"
+files = ["tb/slice/ete_slice_tb.sv"]
+plusargs = ["+test=alternate +latency=12", "+test=member +latency=16", "+test=random +seed=1", "+test=random +seed=2"]
