@@ -3,7 +3,8 @@ Verification
 
 Balkhash-ETE is verified at the top level by one self-checking testbench (``tb/``), written from the interface
 specification. A reference model (``model/ete_model.sv``) computes every output frame and counter event from the input
-frames, the registers and the table contents. The slice is tested where it stands, as the four instances in the top.
+frames, the registers and the table contents. The slice is tested where it stands, as the four instances in the top, and alone
+by a second testbench (``tb/slice/``) whose membership answers come at any in-order latency.
 Sign-off runs the bench on the RTL, the synthesized netlist and the final netlist of each level, and our own scripts
 add a four-state simulation, a scan shift simulation and the two port checks.
 
@@ -74,6 +75,35 @@ Run                Stimulus and what it adds
                    registers, each followed by a refused access while the core clears, a write and read-back, and
                    traffic.
 ================== ==================================================================================================
+
+The slice alone
+---------------
+
+The top answers every membership request after exactly 6 cycles, but the interface specification lets the slice
+rely only on the order of the answers. ``tb/slice/ete_slice_tb.sv`` therefore drives one ``ete_slice`` with a
+responder whose latency is set per run (``+latency``, or a random range with ``+latency_min`` and ``+latency_max``,
+each answer after the one before). It uses the reset configuration, so that the expected frames follow from the
+design specification's untagged rule alone, and carries each frame's number in its payload. Every frame's request,
+event, port, length, bytes and ``err`` are checked, with events and frames in ``bm`` order, and the slice may never
+have more than three requests outstanding (a request in the cycle of an answer counts against the count before it)
+or send two within four cycles. A watchdog fails a run after 1,000 cycles without progress.
+
+=================================== ================================================================================
+Run                                 Stimulus
+=================================== ================================================================================
+``alternate``, latency 12           20-byte untagged frames for ports 0 and 1 in turn, port 1 not a member
+``member``, latency 16              the same frames, all for port 0
+``random``, seeds 1 and 2           answers after 1 to 20 cycles, ports 0 to 7, 20 to 200 bytes, untagged and
+                                    single-tagged, member and untagged bits at random, gaps and ``mac_ready`` stalls
+``alternate`` and ``random``,       controls at the top's latency
+latency 6
+=================================== ================================================================================
+
+``make bench`` runs these six after the top's runs, ``make bench-slice`` runs them alone, and CI runs them. The
+first four are also an extra bench of the slice's sign-off (bench, coverage and mutants, not counted at a release).
+On the RTL before the slice kept each frame's result until its plan (commit aafcb50), the four late-answer runs fail
+with a fourth outstanding request, and then with a frame that takes the next frame's port (latency 12) or with the
+slice stopped (latency 16).
 
 Demands and results
 -------------------
@@ -235,10 +265,11 @@ Two places are never reached, at either level.
 Place                                                     Why no run reaches it
 ========================================================= ===========================================================
 ``ete_decision``, second slot of the stored membership    A response is stored only when it comes before its frame's
-responses                                                 build. Builds wait for the translation result (cycle 4) and
-                                                          responses take the top's fixed membership latency, with one
-                                                          lookup in four cycles at most, so at most one response ever
-                                                          waits. The slot stays for a top with a longer latency.
+responses                                                 build, which is at least 6 cycles after the frame's first
+                                                          beat. With one request in four cycles at most, that frame
+                                                          is built before the next response can be stored, whatever
+                                                          the latency; the slice bench's answers after 1 to 20 cycles
+                                                          do not reach it either.
 ``ete_out_fifo``, index advance past the first entry      At ``OUT_FIFO_DEPTH`` 2 the store behind the output
                                                           register has one entry, so its index never advances.
 ========================================================= ===========================================================
