@@ -62,14 +62,27 @@ proc ::hold_delay_cells {margin setup_margin} {
     set setup [get_property $pin slack_max]
     set iterm [sta::sta_to_db_pin $pin]
     set driver [expr {[[[$iterm getInst] getMaster] isBlock] ? $::env(ECO_BLOCK_PIN_DRIVER_DELAY) : 0}]
-    if {$setup - $cells * $::env(ECO_HOLD_CELL_DELAY) - $driver < $setup_margin} {
+    set pin_cell $cell
+    set room [expr {$setup - $cells * $::env(ECO_HOLD_CELL_DELAY) - $driver >= $setup_margin}]
+    # ECO_HOLD_SMALL_CELL, with its own step and delay, takes a short miss where the delay cell leaves no room.
+    # The top's u_slice3/bm_bytes[1] missed hold by 0.014 ns with 1.146 ns of setup slack, which one delay cell
+    # and the pin's driver would have cut to 0.246 ns, under the margin; sign-off then read -0.039 ns (run top-42).
+    if {!$room && [env_var_exists_and_non_empty ECO_HOLD_SMALL_CELL]} {
+      set small [expr {int(ceil(($margin - $slack) / $::env(ECO_HOLD_SMALL_CELL_STEP)))}]
+      if {$setup - $small * $::env(ECO_HOLD_SMALL_CELL_DELAY) - $driver >= $setup_margin} {
+        set pin_cell $::env(ECO_HOLD_SMALL_CELL)
+        set cells $small
+        set room 1
+      }
+    }
+    if {!$room} {
       puts [format "eco: %s has %.3f ns of hold slack, but its setup slack of %.3f ns leaves no room" $name $slack $setup]
       continue
     }
     lassign [$iterm getAvgXY] found x y
     for {set i 0} {$i < $cells} {incr i} {
       # Without -buffer_name the command crashes (a null name)
-      insert_buffer -buffer_cell $cell -load_pins [list $pin] -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+      insert_buffer -buffer_cell $pin_cell -load_pins [list $pin] -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
         -buffer_name eco_hold_${::eco_round}_$count -net_name eco_hold_net_${::eco_round}_$count
       incr count
     }
@@ -83,7 +96,7 @@ proc ::hold_delay_cells {margin setup_margin} {
         -net_name eco_pin_net_${::eco_round}_$count
     }
     puts [format "eco: %s has %.3f ns of hold slack: %d %s in front of it (setup slack %.3f ns)" $name $slack $cells \
-      $cell $setup]
+      $pin_cell $setup]
   }
   puts "eco: $count delay cells for [expr {[llength $ends] / 2}] pins with under $margin ns of hold slack"
 }

@@ -136,10 +136,10 @@ export CLOCK_BRANCH_CELLS = sg13g2_buf_8 350
 export CLOCK_SPLIT_CELL = sg13g2_buf_16
 export CLOCK_SPLIT_SLEW = 0.12
 export CLOCK_SPLIT_REACH = 150
-# Delay cells for the taps, with a first guess of their step at the slow corner in ns
 # A frame input's port buffer goes where hold repair has put a delay cell in front of it
 # (flow/common/hold_ports.tcl)
 export HOLD_PORT_FOLD = 1
+# Delay cells for the taps, with a first guess of their step at the slow corner in ns
 export BALANCE_CELLS = sg13g2_dlygate4sd3_1 0.6 sg13g2_buf_2 0.12
 export BANK_CLOCK_LEAD = 0.5
 export HOLD_SLACK_MARGIN = 0.05
@@ -165,6 +165,11 @@ export ECO_HOLD_CELL_DELAY = 0.7
 # and a driver after them in front of a slice's or a macro's pin, with its delay at the slow corner
 export ECO_BLOCK_PIN_DRIVER = sg13g2_buf_4
 export ECO_BLOCK_PIN_DRIVER_DELAY = 0.2
+# A short hold miss where the delay cell leaves too little setup takes buf_2 cells: about 0.04 ns each at the
+# fast corner and 0.13 ns at the slow one
+export ECO_HOLD_SMALL_CELL = sg13g2_buf_2
+export ECO_HOLD_SMALL_CELL_STEP = 0.04
+export ECO_HOLD_SMALL_CELL_DELAY = 0.13
 # Cells over their capacitance limit on the last repair's extraction get a stronger drive (flow/common/eco.tcl)
 export ECO_UPSIZE_CAP = 1
 # with 5% more wire capacitance than extracted in that check
