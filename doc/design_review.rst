@@ -34,7 +34,8 @@ top-level testbench (``+test=NAME``).
      - The inner tag lies in beat 1, which is not yet registered in cycle 1, so double-tagged frames would be parsed as
        single-tagged.
      - serious
-     - Outer tag and lookups from beat 0 in cycle 1, inner tag in cycle 2; the decision waits for beat 1 or ``eop``.
+     - Outer tag and lookups from beat 0 in cycle 1, inner tag in cycle 2; the decision waits for beat 1 or ``eop`` when
+       beat 0 holds an outer tag.
      - ``corner`` (double tags, POP 2 and SWAP 2, gaps in ``bm_valid``)
    * - 4
      - The first floorplan was 6.32 mm wide in a 6.2 mm die.

@@ -40,19 +40,19 @@ apart from the cells.
 =================================== =========== ===========
 Figure                              sky130      IHP
 =================================== =========== ===========
-``ete_slice`` cells                 10,622      11,594
-``ete_slice`` flops                 4,912       4,912
-``ete_slice`` clock gates           62          62
+``ete_slice`` cells                 11,135      12,092
+``ete_slice`` flops                 5,086       5,086
+``ete_slice`` clock gates           63          63
 ``ete_slice`` SRAM macros           4           2
-``ete_top`` own cells               10,169      11,135
+``ete_top`` own cells               12,353      13,345
 ``ete_top`` own flops               3,522       3,522
 ``ete_top`` own clock gates         97          97
 ``ete_top`` own SRAM macros         16          8
-whole design, cells                 52,657      57,511
-whole design, flops                 23,170      23,170
-whole design, clock gates           345         345
+whole design, cells                 56,893      61,713
+whole design, flops                 23,866      23,866
+whole design, clock gates           349         349
 whole design, SRAM macros           32          16
-whole design, std-cell area (um2)   708,904     1,514,547
+whole design, std-cell area (um2)   741,535     1,583,200
 =================================== =========== ===========
 
 These are synthesis counts, before scan insertion, buffering and hold repair, so they stay well below the placed

@@ -101,7 +101,8 @@ Cycle   Unit             Work
 3       translation      both ways read; read data registered at the macro pins
 4       compare          key compare per way, way 0 wins; the push count becomes known
 2-8     membership       request at the pins in cycle 2, response at the pins in cycle 8
-8       decision         discard, or the new tag stack, the shift and the event; waits for beat 1 or ``eop``
+8       decision         discard, or the new tag stack, the shift and the event; waits for beat 1 or ``eop`` when
+                         beat 0 holds an outer tag
 9-10    rewriter         insert the new tags at byte 12 and move the body across beats through an 8-byte carry
 11-12   output FIFO      ``OUT_FIFO_DEPTH`` entries with registered outputs at the ``mac`` pins
 ======= ================ ========================================================================================
@@ -114,8 +115,9 @@ an output beat (the extra beat of a push, or the tail of a shrinking frame) leav
 The TPIDs of new tags are read from the slice's registers when the edit is built, in cycle 6, so a TPID write takes
 effect for every frame whose edit is built after the write.
 The remap row of the frame's port is read a cycle earlier, when the plan is made in cycle 5, so a remap write takes
-effect for every frame planned after the write. When beat 1 comes in cycle k > 1, the plan is made in cycle k + 2 at
-the earliest, and the edit in the cycle after the plan.
+effect for every frame planned after the write. A frame with an outer tag waits for beat 1: when beat 1 comes in
+cycle k > 1, the plan is made in cycle k + 2 at the earliest, and the edit in the cycle after the plan. A frame without
+an outer tag keeps the cycles of the table.
 
 Lookups are issued one per frame, at most one in four cycles, with up to three in flight. Membership responses return
 in order because each slice has its own banks. The slice relies only on that order. While a frame waits for its

@@ -59,28 +59,37 @@ if {$mode eq "func"} {
 }
 
 # Port budgets
-# One line per corner, check and direction: the worst slack in ns, its start and its end
+# One line per corner, check and direction: the worst slack in ns, its start and its end. With one path a
+# group, the timer returned the second-worst end of a group (core_rst_n to the second synchroniser stage
+# at 2.452 ns, where the first stage reads 2.449), so each search keeps 100 ends a group and the least
+# slack among them is taken.
 set report [open $::env(VIEW_REPORT) w]
-proc ::port_line {report corner check direction ends} {
-  if {![llength $ends]} {
+proc ::worst_end {args} {
+  set worst {}
+  foreach end [find_timing_paths {*}$args -group_path_count 100 -endpoint_path_count 1 -sort_by_slack] {
+    if {$worst eq "" || [$end slack] < [$worst slack]} {
+      set worst $end
+    }
+  }
+  return $worst
+}
+proc ::port_line {report corner check direction end} {
+  if {$end eq ""} {
     puts $report "port $corner $check $direction none"
     return
   }
-  set end [lindex $ends 0]
   set path [$end path]
   puts $report [format "port %s %s %s %.3f %s %s" $corner $check $direction [expr {[$end slack] * 1e9}] \
     [get_full_name [[$path start_path] pin]] [get_full_name [$path pin]]]
 }
 foreach corner $corners {
   foreach {check delay} {setup max hold min} {
-    port_line $report $corner $check input [find_timing_paths -from [all_inputs -no_clocks] -path_delay $delay \
-      -corner $corner -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]
-    port_line $report $corner $check output [find_timing_paths -to [all_outputs] -path_delay $delay \
-      -corner $corner -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]
-    set worst [find_timing_paths -path_delay $delay -corner $corner -group_path_count 1 -endpoint_path_count 1 \
-      -sort_by_slack]
-    if {[llength $worst]} {
-      puts $report [format "worst %s %s %.3f" $corner $check [expr {[[lindex $worst 0] slack] * 1e9}]]
+    port_line $report $corner $check input [worst_end -from [all_inputs -no_clocks] -path_delay $delay \
+      -corner $corner]
+    port_line $report $corner $check output [worst_end -to [all_outputs] -path_delay $delay -corner $corner]
+    set worst [worst_end -path_delay $delay -corner $corner]
+    if {$worst ne ""} {
+      puts $report [format "worst %s %s %.3f" $corner $check [expr {[$worst slack] * 1e9}]]
     }
   }
 }

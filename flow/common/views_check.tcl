@@ -93,11 +93,17 @@ if {![dict size $expected]} {
   fault "timing: no slacks in $::env(VIEW_REPORT)"
 }
 
+# The least slack among 100 ends a group: with one path a group, the timer can return a group's
+# second-worst end (see flow/common/views.tcl, Port budgets)
 proc ::worst {ends} {
   if {![llength $ends]} {
     return none
   }
-  return [format %.3f [expr {[[lindex $ends 0] slack] * 1e9}]]
+  set least [[lindex $ends 0] slack]
+  foreach end $ends {
+    set least [expr {min($least, [$end slack])}]
+  }
+  return [format %.3f [expr {$least * 1e9}]]
 }
 set compared 0
 dict for {key want} $expected {
@@ -105,7 +111,7 @@ dict for {key want} $expected {
   set delay [dict get {setup max hold min} $check]
   set scope [dict get [dict create input [list -from [all_inputs -no_clocks]] output [list -to [all_outputs]] all {}] \
     $direction]
-  set got [worst [find_timing_paths {*}$scope -path_delay $delay -corner $corner -group_path_count 1 \
+  set got [worst [find_timing_paths {*}$scope -path_delay $delay -corner $corner -group_path_count 100 \
     -endpoint_path_count 1 -sort_by_slack]]
   if {$got eq "none" || $want eq "none"} {
     set match [expr {$got eq $want}]
