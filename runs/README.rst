@@ -68,6 +68,12 @@ Record                                 Decision
 ``power-02-clock-plan.rst``            the clock trees built on buf_16, then sized by level and
                                        by each net's span; macros clocked ahead of the tree's
                                        delay chain; port buffers behind hold buffers removed
+``slice-45-late-answers.rst``          the slice holds a frame's result for late membership
+                                       answers; both levels laid out again; the views check
+                                       and the flat-timing failing case mended; release run
+``release-1.1.txt``                    release 1.1: fresh clone of 6959311, figures recorded
+                                       at 2247ffc, ``make signoff`` and ``--release`` passing
+                                       at both levels
 =====================================  =====================================================
 
 Runs marked stand-in used a throwaway netlist with the real ports and macros, built outside the
@@ -77,9 +83,8 @@ Rows from slice-18 on read sign-off's capacitance factors where they name the st
 setup and hold figures of slice-23, slice-24 and top-10 are ``signoff run``'s own. Rows 5_1_grt and 4_cts
 are the flow's reports in its implementation constraints, where scan enable is left free.
 
-``ete_top_6_final.png`` and ``ete_slice_6_final.png`` show the routed top and slice of release 1.0 (runs top-39 and
-slice-42), drawn from that build; they are byte for byte the pictures of top-38 and slice-41, whose final DEFs are the
-same.
+``ete_top_6_final.png`` and ``ete_slice_6_final.png`` show the routed top and slice of release 1.1 (runs top-43 and
+slice-46), drawn from that build with ``make top-picture`` and ``make slice-picture`` at ``PICTURE_STAGE=6_final``.
 ``ete_top_3_place.png`` shows the placed top of run top-38, the same picture as that of top-35 (top-33): the membership
 banks in two columns at the west, the gaps between the columns free of cells beside the banks, with the APB slave,
 registers and counters in the band between the pairs, the spine along the north edge and the four slice abstracts

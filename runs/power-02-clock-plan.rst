@@ -61,16 +61,16 @@ reach keep ``buf_16``. At 0.3 fF of routed wire per um of reach, ``buf_4`` drive
 ``buf_8`` about 120 fF within 350 um, which keeps a routed clock net near 100 ps of slew at the typical corner,
 against the bar of 150 ps. The fanout limit of 8 is the builder's cluster size and is not changed.
 
-=====================  ==================================  ==================================
-Level                  Slice (``flow/ete_slice/config.mk``)  Top (``flow/ete_top/config.mk``)
-=====================  ==================================  ==================================
-root, trunk, split     buf_16                              buf_16 (trunk, taps' split cells)
-branch, delay buffer   buf_8 within 350 um, else buf_16    the same
-leaf                   buf_4 within 150 um, buf_8 within   the same
-                       350 um, else buf_16
-tap balance cells      none                                unchanged (``dlygate4sd3_1``, ``buf_2``)
-tap buffers            none                                unchanged (``buf_8``)
-=====================  ==================================  ==================================
+====================  ====================================  ========================================
+Level                 Slice (``flow/ete_slice/config.mk``)  Top (``flow/ete_top/config.mk``)
+====================  ====================================  ========================================
+root, trunk, split    buf_16                                buf_16 (trunk, taps' split cells)
+branch, delay buffer  buf_8 within 350 um, else buf_16      the same
+leaf                  buf_4 within 150 um, buf_8 within     the same
+                      350 um, else buf_16
+tap balance cells     none                                  unchanged (``dlygate4sd3_1``, ``buf_2``)
+tap buffers           none                                  unchanged (``buf_8``)
+====================  ====================================  ========================================
 
 At the top the tree below the taps is built on ``buf_16`` (``CTS_BUILD_CELL``, given to the builder by
 ``flow/ete_top/clock_trunk.tcl``) and sized by ``flow/ete_top/clock_balance.tcl`` before the long last-level nets
@@ -164,4 +164,23 @@ hold, 2 pins over the fanout limit). The same crash came back on a copy of that 
 report ran before the count, which ``flow/common/eco.tcl`` now does (commit 2b7a1a1). The build went on at that
 commit: the slice's last repair ran again (its input changed), then the top's.
 
-The top at commit 2b7a1a1 is being built; its figures are not in yet.
+That build (top-41) was lost when its runs were stopped, before the top had a figure. The top of the
+clock plan was then laid out with the slice's membership-order repair, in runs slice-45 and top-42 and in the release
+run slice-46 and top-43 (``slice-45-late-answers.rst``). ``make top-power`` on top-43 (``runs/power-02-top.txt``,
+and ``runs/power-02-slice-46.txt`` for its slice):
+
+==================================  ===============  ===============  =========
+Top (typical, bench activity)       Release 1.0      Release 1.1
+                                    (top-39)         (top-43)
+==================================  ===============  ===============  =========
+top's own logic                     18.487 mW        16.413 mW        -11.2%
+its clock network with pins         8.954 mW         7.043 mW         -21.3%
+its leaf clock buffers              1.622 mW         0.721 mW
+its repair buffers                  2.214 mW         2.056 mW
+each slice                          23.877 mW        19.837 mW        -16.9%
+whole strip                         113.997 mW       95.760 mW        -16.0%
+==================================  ===============  ===============  =========
+
+The slice's figure includes its new waiting register, which the slice alone puts at +0.126 mW (19.711 mW in
+slice-44). The top's own cells fell from 25,728 to 25,397 placed cells, and its standard-cell area from
+500,952 um2 to 463,205 um2 (-7.5%).

@@ -103,3 +103,13 @@ top-39,ete_top,rtl 21349dd,6_final (release 1.0; eco in two rounds; clean checko
 slice-43,ete_slice,rtl ee63745,6_final (tree leaves buf_4 and branches buf_8 throughout; eco; the flow's figures; signoff failed clocks on 245.62 ps of clock slew),0.280,0.0,0.031,0,,,,power-02-clock-plan.rst
 slice-44,ete_slice,rtl ee63745,5_1_grt,0.297,0.0,0.020,0,,,,power-02-clock-plan.rst
 slice-44,ete_slice,rtl ee63745,6_final (tree sized by level and span; macros clocked early; eco; clean checkout at 94b8370),0.405,0.0,0.051,0,0,499067,21945,power-02-clock-plan.rst
+top-40,ete_top,rtl 21349dd,5_1_grt,0.300,,-0.243,0,,,,power-02-clock-plan.rst
+top-40,ete_top,rtl 21349dd,5_4_eco (first round of the last repair; the second round crashed the tool; no GDS),0.529,,0.029,,,,,power-02-clock-plan.rst
+top-41,ete_top,rtl 21349dd,none (build at 2b7a1a1 lost when the session ended; no figures),,,,,,,,power-02-clock-plan.rst
+slice-45,ete_slice,rtl 89f3d45,5_1_grt,0.224,0.0,-0.092,0,,,,slice-45-late-answers.rst
+slice-45,ete_slice,rtl 89f3d45,6_final (late membership answers held; eco; fresh clone of 89f3d45; sign-off passed all but record),0.331,0.0,0.037,0,0,520508,22988,slice-45-late-answers.rst
+top-42,ete_top,rtl 89f3d45,5_1_grt,-0.365,-24.471,-1.190,0,,,,slice-45-late-answers.rst
+top-42,ete_top,rtl 89f3d45,6_final (eco in two rounds; sign-off failed hold at u_slice3/bm_bytes[1]),0.292,0.0,-0.039,0,0,463142,25393,slice-45-late-answers.rst
+slice-46,ete_slice,rtl 89f3d45,6_final (release 1.1; fresh clone of 6959311; final DEF identical to slice-45's),0.331,0.0,0.037,0,0,520508,22988,release-1.1.txt
+top-43,ete_top,rtl 89f3d45,5_1_grt,-0.365,-24.471,-1.190,0,,,,release-1.1.txt
+top-43,ete_top,rtl 89f3d45,6_final (release 1.1; eco in two rounds with buf_2 fallback; fresh clone of 6959311),0.235,0.0,0.043,0,0,463205,25397,release-1.1.txt
