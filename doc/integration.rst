@@ -24,7 +24,7 @@ Routing layers         Metal1 to TopMetal1, all obstructed in the abstract, so t
 
 By the layout rules of the top's floorplan, slice s stands at x = 1774.56 + 1187.84 s um and 22.68 um above the
 core's south edge (y = 34.02 um). The pitch is not a whole number of 0.48 um sites, and a slice that falls between
-sites is moved east onto the next one. In run top-39 ``u_slice0`` is therefore at x = 1774.56 um, ``u_slice1`` at
+sites is moved east onto the next one. In run top-43 ``u_slice0`` is therefore at x = 1774.56 um, ``u_slice1`` at
 2962.56 um, ``u_slice2`` at 4150.56 um and ``u_slice3`` at 5338.08 um, all at y = 34.02 um, and slices 1 and 2 stand
 0.16 um and 0.32 um east of the strap phase. The pin table below reads the origins from the run's DEF. Slice s serves
 egress ports 8s to 8s+7 and owns ``bm{s}_*``, ``mac{s}_*`` and scan chains 4s to 4s+3.
@@ -38,7 +38,7 @@ to north, on Metal3 (1.00 um deep, 0.30 um wide), in the band between the two pa
 ``apb_clk`` lies at the south end of the APB group and ``apb_rst_n`` at its north end.
 
 The table below is written by ``scripts/pin_table.py`` from the top's abstract, the top's DEF and the slice's abstract
-of run top-39.
+of run top-43.
 
 .. include:: integration_pins.rst
 
@@ -53,7 +53,7 @@ straps through via stacks, the membership banks get horizontal Metal5 straps (2.
 Metal4 supply pins, and the slices' turned translation macros are joined by the TopMetal1 straps directly.
 
 Over the slices, the top draws the straps again on its nets at the slices' own TopMetal1 pins, from each slice's south
-edge to the core's north edge, and the abstract marks them as pins. In run top-39 every slice carries 15 VDD and 15 VSS
+edge to the core's north edge, and the abstract marks them as pins. In run top-43 every slice carries 15 VDD and 15 VSS
 pin shapes over its whole height (y from 34.02 to 1466.64 um), as the supply rows of the pin table show, so a flow
 that reads only the abstract sees every strap that the chip's grid must reach.
 
@@ -76,14 +76,14 @@ The straps are wider than 5 um, so the kit's TM2.bR applies to them (SG13G2 Layo
 TopMetal2 lines must be at least 5 um apart where one of them is wider than 5 um and they run side by side for more
 than 50 um. The assumed grid keeps 90 um between its straps, and any other TopMetal2 that the chip runs beside a strap
 for over 50 um must keep 5 um from it. The block draws no TopMetal2 at all, so it cannot break the rule itself.
-Sign-off measured no TopMetal2 wiring at either level in runs slice-42 and top-39. The strip check, which also looks
-for TopMetal2 and TopVia2 shapes in the GDS, found none in either level's GDS in runs slice-42 and top-39.
+Sign-off measured no TopMetal2 wiring at either level in runs slice-46 and top-43. The strip check, which also looks
+for TopMetal2 and TopVia2 shapes in the GDS, found none in either level's GDS in runs slice-46 and top-43.
 
 The top's static IR-drop analysis is fed only at those crossings. ``make power-sources`` runs
 ``scripts/power_sources.py`` on the top's floorplan database, finds every vertical TopMetal1 strap of VDD and VSS,
 including those drawn over the slices, and writes one ideal source at each crossing with an assumed strap's centre line
 into the ``[power]`` table of the top's sign-off configuration. The same table sets the window over which power is
-averaged, the traffic of the bench's workload run (12,458 ns to 31,458.8 ns). Run top-39 was fed at 719 VDD and 613 VSS
+averaged, the traffic of the bench's workload run (12,458 ns to 31,458.8 ns). Run top-43 was fed at 719 VDD and 613 VSS
 sources. The slice's own run feeds the slice over all of its TopMetal1 pins (15 per rail). The 3% static limit of each
 rail is shared as 1.5% in the slice and 1.5% in the top, because the drops of the two levels add. The drop in the chip's
 own grid down to the crossings comes on top and is not part of these figures. A coarser TopMetal2 grid needs a new
@@ -92,17 +92,17 @@ analysis.
 ============= ====== ======= ================ ====================
 Level         Rail   Limit   Static drop      Run
 ============= ====== ======= ================ ====================
-``ete_slice`` VDD    1.5%    0.12% (1.5 mV)   slice-42
-``ete_slice`` VSS    1.5%    0.09% (1.04 mV)  slice-42
-``ete_top``   VDD    1.5%    1.33% (16.0 mV)  top-39
-``ete_top``   VSS    1.5%    1.14% (13.6 mV)  top-39
-both levels   VDD    3%      1.46%            slice-42 and top-39
-both levels   VSS    3%      1.22%            slice-42 and top-39
+``ete_slice`` VDD    1.5%    0.125% (1.5 mV)  slice-46
+``ete_slice`` VSS    1.5%    0.085% (1.02 mV) slice-46
+``ete_top``   VDD    1.5%    1.33% (16.0 mV)  top-43
+``ete_top``   VSS    1.5%    1.14% (13.7 mV)  top-43
+both levels   VDD    3%      1.46%            slice-46 and top-43
+both levels   VSS    3%      1.22%            slice-46 and top-43
 ============= ====== ======= ================ ====================
 
-The drop is static, at 1.2 V, with the power of each level over the workload window (114.0 mW for the block in run
-top-39, which counts each slice at the 23.9 mW of its own run). The top's worst points lie at its south-east corner,
-south of slice 3 (16.0 mV on VDD at x = 6374 um, y = 15 um), and leave 0.17% of the top's share of the limit.
+The drop is static, at 1.2 V, with the power of each level over the workload window (95.76 mW for the block in run
+top-43, which counts each slice at the 19.84 mW of its own run). The top's worst points lie at its south-east corner,
+south of slice 3 (16.0 mV on VDD at x = 6366 um, y = 15 um), and leave 0.17% of the top's share of the limit.
 
 Clocks and resets
 -----------------
@@ -111,31 +111,31 @@ Clocks and resets
 both run at 50 ns. Both enter on the west edge.
 
 The insertion delays below run from the clock pin, driven by ``sg13g2_buf_4``, to the clock pins of the sinks,
-without the OCV derate. They come from the views of runs slice-42 and top-39. The slices'
+without the OCV derate. They come from the views of runs slice-46 and top-43. The slices'
 registers are reached through the top, so their minimum and maximum add those of the top's delay to the slice pins and
 of the slice's own delay to its registers, and their mean is not given.
 
 ============ ======== ================================ ======== ======= ======= ======= ========
 Clock        Corner   Sinks                            Count    Min     Max     Mean    Spread
 ============ ======== ================================ ======== ======= ======= ======= ========
-``core_clk`` slow     top's registers                  3,442    4.265   5.544   4.520   1.280
-``core_clk`` slow     slices' registers                19,932   4.735   5.096           0.361
-``core_clk`` slow     membership banks                 8        4.039   4.155   4.087   0.117
-``core_clk`` typical  top's registers                  3,442    2.712   3.603   2.859   0.891
-``core_clk`` typical  slices' registers                19,932   3.012   3.299           0.287
-``core_clk`` typical  membership banks                 8        2.539   2.624   2.571   0.085
-``core_clk`` fast     top's registers                  3,442    1.847   2.520   1.958   0.673
-``core_clk`` fast     slices' registers                19,932   2.050   2.292           0.242
-``core_clk`` fast     membership banks                 8        1.726   1.796   1.754   0.070
-``apb_clk``  slow     registers                        88       0.828   0.880   0.866   0.053
-``apb_clk``  typical  registers                        88       0.524   0.566   0.554   0.042
-``apb_clk``  fast     registers                        88       0.359   0.381   0.372   0.023
+``core_clk`` slow     top's registers                  3,442    4.206   5.883   4.523   1.676
+``core_clk`` slow     slices' registers                20,372   4.566   5.099           0.533
+``core_clk`` slow     membership banks                 8        4.032   4.189   4.082   0.157
+``core_clk`` typical  top's registers                  3,442    2.656   3.790   2.842   1.134
+``core_clk`` typical  slices' registers                20,372   2.901   3.242           0.341
+``core_clk`` typical  membership banks                 8        2.534   2.683   2.580   0.149
+``core_clk`` fast     top's registers                  3,442    1.811   2.624   1.924   0.813
+``core_clk`` fast     slices' registers                20,372   1.964   2.216           0.252
+``core_clk`` fast     membership banks                 8        1.721   1.851   1.762   0.130
+``apb_clk``  slow     registers                        88       0.855   0.930   0.913   0.075
+``apb_clk``  typical  registers                        88       0.533   0.587   0.574   0.055
+``apb_clk``  fast     registers                        88       0.359   0.389   0.380   0.030
 ============ ======== ================================ ======== ======= ======= ======= ========
 
 Delays are in ns. The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C). The port
 budgets below count from the mean arrival at the top's own registers, so the chip's tree must bring the buffer
-manager's, the MACs' and the APB master's registers to that arrival. In run top-39 it was 4.52 ns after the
-``core_clk`` pin and 0.87 ns after the ``apb_clk`` pin at the slow corner. The Liberty models carry the insertion delay
+manager's, the MACs' and the APB master's registers to that arrival. In run top-43 it was 4.52 ns after the
+``core_clk`` pin and 0.91 ns after the ``apb_clk`` pin at the slow corner. The Liberty models carry the insertion delay
 in their arcs.
 
 Both resets are active low and asynchronous at the pins, and each is synchronized inside on its own clock. Both clocks
@@ -168,17 +168,16 @@ runs from ``scan_in[k]`` to ``scan_out[k]``, and the chains are stitched by plac
 run to run.
 
 ============ ============ ============================ ===================================
-Chains       Clock        Registers                    Length (runs slice-42 and top-39)
+Chains       Clock        Registers                    Length (runs slice-46 and top-43)
 ============ ============ ============================ ===================================
-0 to 15      ``core_clk`` slice s holds 4s to 4s+3     1,245 (chains 4s) or 1,246
+0 to 15      ``core_clk`` slice s holds 4s to 4s+3     1,274 (chains 4s+3) or 1,273
 16 to 19     ``core_clk`` the top's core registers     860 (16, 18) or 861 (17, 19)
 20           ``apb_clk``  the top's APB registers      88
 ============ ============ ============================ ===================================
 
 A chain never mixes the two clocks and never ends on the first stage of a synchronizer. The lengths are those of the
-stitching reports, and they are the same as in runs slice-27 and top-11. Our scan shift simulation passed every chain
-at these lengths on the final netlists of runs slice-42 and top-39, with 1,024 reset pins inactive in all 1,406 shift
-cycles.
+stitching reports. Our scan shift simulation passed every chain at these lengths on the final netlists of runs
+slice-46 and top-43, with 996 reset pins inactive in all 1,434 shift cycles.
 
 Shift is constrained by the ``shift`` mode (``sdc/ete_top_shift.sdc``, and ``ete_top_shift.sdc`` among the views). Both
 clocks run at 50 ns (20 MHz) and stay asynchronous with the functional mode's crossing bounds, ``scan_en`` and
@@ -214,46 +213,48 @@ Ports                                                               Clock       
                                                                                              no hold check
 =================================================================== ============ =========== ==============
 
-Every port budget was met at every corner in both modes in the views of run top-39. The worst slack of the port
+Every port budget was met at every corner in both modes in the views of run top-43. The worst slack of the port
 paths was:
 
 ===== ======= ======================= ======================= ======================== =========================
 Mode  Corner  Setup, inputs           Setup, outputs          Hold, inputs             Hold, outputs
 ===== ======= ======================= ======================= ======================== =========================
-func  slow    0.560 ``bm2_valid``     1.677 ``scan_out[13]``  0.195 ``apb_pwdata[21]`` 0.483 ``apb_pslverr``
-func  typical 2.199 ``bm2_valid``     3.300 ``scan_out[13]``  0.106 ``apb_pwdata[21]`` 0.270 ``apb_pslverr``
-func  fast    3.047 ``bm2_valid``     4.144 ``mac3_bytes[2]`` 0.042 ``scan_in[18]``    0.164 ``apb_pslverr``
-shift slow    2.752 ``core_rst_n``    34.782 ``scan_out[13]`` as func                  as func
-shift typical 3.211 ``core_rst_n``    36.405 ``scan_out[13]`` as func                  as func
-shift fast    3.472 ``core_rst_n``    37.397 ``scan_out[13]`` as func                  as func
+func  slow    0.646 ``bm3_bytes[3]``  2.573 ``scan_out[13]``  0.199 ``apb_pwdata[15]`` 0.494 ``apb_pslverr``
+func  typical 2.238 ``bm3_bytes[3]``  3.846 ``scan_out[15]``  0.106 ``apb_pwdata[15]`` 0.275 ``apb_pslverr``
+func  fast    3.094 ``bm2_bytes[3]``  4.258 ``mac3_port[1]``  0.047 ``apb_pwdata[15]`` 0.166 ``apb_pslverr``
+shift slow    2.449 ``core_rst_n``    35.678 ``scan_out[13]`` as func                  as func
+shift typical 3.073 ``core_rst_n``    36.951 ``scan_out[15]`` as func                  as func
+shift fast    3.419 ``core_rst_n``    37.715 ``scan_out[15]`` as func                  as func
 ===== ======= ======================= ======================= ======================== =========================
 
-Slacks are in ns. Inside the block the same run met setup (+0.191 ns at the slow corner) and hold (+0.044 ns at the
-fast corner). Our flat timing across both levels met both in both modes at both corners (worst setup +0.191 ns and
-worst hold +0.047 ns). The slice's view gives each input one setup figure whatever the slew at
+Slacks are in ns. Inside the block the same run met setup (+0.235 ns at the slow corner) and hold (+0.043 ns at the
+fast corner). Our flat timing across both levels met both in both modes at both corners (worst setup +0.168 ns and
+worst hold +0.037 ns). The slice's view gives each input one setup figure whatever the slew at
 the pin, so a slow edge into a slice is seen only by flat timing: the top's last repair puts a ``buf_4`` after every
 hold delay cell that stands in front of a slice's or a macro's pin.
 
 Sign-off (``signoff run``) judged each level with its own configuration: the testbench on RTL and netlists, coverage
 and mutants, equivalence, clock-domain crossings, setup and hold in both modes at the three corners with extracted
 parasitics and 5% OCV, port budgets and port skew, slew, capacitance and fanout, placement, routing, antennas, the
-power grid, static IR drop, DRC and LVS. In the clean checkout of release 1.0 the slice, run slice-42, ended SIGNOFF
-PASS with 29 checks passed and the top, run top-39, with 31, and ``signoff run --release`` passed at both levels
-(``runs/release-1.0.txt``). These were left out:
+power grid, static IR drop, DRC and LVS. For release 1.1, ``make signoff`` on a build made from an empty folder
+ended SIGNOFF PASS for the slice, run slice-46, with 29 checks passed and for the top, run top-43, with 31, and
+``signoff run --release`` passed at both levels (``runs/release-1.1.txt``). These were left out:
 
 - The kit's extra DRC rules at the top. Its configuration sets ``extra_rules = false`` under ``[decks]``, as for a
   release of over 10,000 cells, because the merged strip gave no result in about 100 minutes with them (run top-10).
-  They ran on their own on the GDS of run top-38, which KLayout's XOR (``strmxor``) finds equal to the release's GDS
-  on every layer, with a copy of the top's configuration that sets ``extra_rules = true`` and ``patience = 12`` (not
-  committed, ``--only drc``). Sign-off's DRC passed: the main rules and all six parts of the extra rules ended with no
-  marker, the part with the latch-up rules (LU.c) after 4 hours 11 minutes and the whole check after 4 hours 16
-  minutes (``runs/top-38-extra-drc.txt``). The release's own sign-off run did not run them. The slice's own sign-off
-  runs them all.
+  For release 1.0 they ran on their own on the GDS of run top-38, which KLayout's XOR (``strmxor``) found equal to
+  that release's GDS on every layer, with a copy of the top's configuration that sets ``extra_rules = true`` and
+  ``patience = 12`` (not committed, ``--only drc``). The main rules and all six parts of the extra rules ended with
+  no marker, the part with the latch-up rules (LU.c) after 4 hours 11 minutes and the whole check after 4 hours 16
+  minutes (``runs/top-38-extra-drc.txt``). The same check on the GDS of run top-43 had not ended when these notes
+  were written, and its run is recorded in ``runs/top-43-extra-drc.txt``. The release runs (``--release``) of both
+  levels leave the extra rules out. The slice's own sign-off in ``make signoff`` ran them all, and every part ended
+  with no marker (``runs/release-1.1.txt``).
 - Density rules, at both levels.
 - DRC and LVS inside the slices at the top, which the slice's own run covers, and inside the SRAM macros.
 - Antenna ratios of the slices' inputs at the top, since the slice abstract that sign-off reads has no antenna
-  values. ``make signoff`` also runs a strict copy of the kit's antenna deck on the top's merged GDS. On run top-39
-  it found no gate input over a ratio of 220, and four at 200.1, inside the slices' translation macros.
+  values. ``make signoff`` also runs a strict copy of the kit's antenna deck on the top's merged GDS. On run top-43
+  it found no gate input over a ratio of 220, and three from 200.3 to 201.7, all on registers of the top's own logic.
 - Flat timing at the top. Sign-off timed the top on the slice's Liberty models, and our flat timing check across both
   levels is separate.
 - IR drop beyond the static case, fed as described under Power.
