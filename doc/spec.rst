@@ -256,8 +256,8 @@ Level               Cells          Flops         Std-cell area    Macro area
 all                 about 82,000                                  2.40 mm2
 =================== ============== ============= ================ ============
 
-The cell counts above are the plan's estimates. Release 1.0 (runs slice-42 and top-39, the clean checkout of commit
-e2d3909) holds the counts below, taken by ``flow/common/cell_classes.tcl`` on the synthesized netlists and the final
+The cell counts above are the plan's estimates. Release 1.1 (runs slice-46 and top-43, ``make signoff`` at commit
+2247ffc) holds the counts below, taken by ``flow/common/cell_classes.tcl`` on the synthesized netlists and the final
 databases; macros, slices and fillers are not counted:
 
 ====================================== =============== =============== ===============
@@ -265,28 +265,28 @@ Count                                  ``ete_slice``   ``ete_top``     strip
                                                        (own)
 ====================================== =============== =============== ===============
 estimate                               about 17,000    about 14,000    about 82,000
-synthesized                            15,988          17,899          81,851
-placed: logic, registers, clock gates  15,077          15,846          76,154
-placed: design-rule repair buffers     3,655           4,250           18,870
-placed: setup repair buffers           2               54              62
-placed: clock network                  1,936           1,637           9,381
-placed: port buffers                   462             1,265           3,113
-placed: tie cells                      562             300             2,548
-placed: antenna diodes                 73              1,411           1,703
-placed: hold buffers                   168             965             1,637
-placed cells                           21,935          25,728          113,468
-registers (estimate)                   4,983 (4,400)   3,530 (4,000)   23,462
-placed cell area, mm2 (estimate)       0.545 (0.42)    0.501 (0.37)    2.679
+synthesized                            16,410          17,899          83,539
+placed: logic, registers, clock gates  15,474          15,846          77,742
+placed: design-rule repair buffers     3,831           4,219           19,543
+placed: setup repair buffers           0               72              72
+placed: clock network                  2,159           1,607           10,243
+placed: port buffers                   415             1,155           2,815
+placed: tie cells                      575             300             2,600
+placed: antenna diodes                 99              1,399           1,795
+placed: hold buffers                   435             799             2,539
+placed cells                           22,988          25,397          117,349
+registers (estimate)                   5,093 (4,400)   3,530 (4,000)   23,902
+placed cell area, mm2 (estimate)       0.521 (0.42)    0.463 (0.37)    2.545
 ====================================== =============== =============== ===============
 
-Synthesis meets the estimate for the strip (81,851 cells), with the top's own logic larger and the slice's smaller
-than planned. The placed count is 39% higher because the estimate counted none of the cells that the physical flow
-adds: under the Liberty's fanout limit of 8, design-rule repair buffers every wider net, the clock trees drive 23,462
-scan registers, and every port, tie, antenna and hold repair is a cell of its own; the logic keeps its
-synthesized count. The synthesized count holds synthesis buffers (902 in the slice, 2,029 in the top), which the floorplan removes.
-The top's design-rule repair counts the one buffer that splits a long antenna net, and its hold buffers count the
-14 delay cells and 5 slice-pin drivers of the last repair's second round. ``runs/cells-01-growth.rst`` follows the
-count stage by stage. ``OUT_FIFO_DEPTH`` is 2, the value of its range that comes nearest the estimate.
+Synthesis comes within 2% of the estimate for the strip (83,539 cells), with the top's own logic larger and the
+slice's smaller than planned. The placed count is 43% higher because the estimate counted none of the cells that the
+physical flow adds: under the Liberty's fanout limit of 8, design-rule repair buffers every wider net, the clock trees
+drive 23,902 scan registers, and every port, tie, antenna and hold repair is a cell of its own; the logic keeps its
+synthesized count. The synthesized count holds synthesis buffers (927 in the slice, 2,029 in the top), which the
+floorplan removes. The top's hold buffers count the 15 delay cells, 4 ``buf_2`` cells and 16 pin drivers of the last
+repair's second round. ``runs/cells-01-growth.rst`` follows the count stage by stage. ``OUT_FIFO_DEPTH`` is 2, the
+value of its range that comes nearest the estimate.
 
 ================================= ================================================================================
 Path                              Budget at the slow corner

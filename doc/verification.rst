@@ -108,12 +108,12 @@ slice stopped (latency 16).
 Demands and results
 -------------------
 
-The results come from ``make signoff`` in a clean checkout of commit e2d3909 with an empty build folder (runs
-slice-42 and top-39, release 1.0): sign-off's runs at both levels and our own checks, the failing cases among them.
-That run failed only on the top's ``record`` item, since ``runs/signoff.csv`` lacked the new goal figure
-``aspect_ratio``; ``signoff run --record`` wrote it, and ``make signoff`` at commit 4862dee on the same build,
-with no stage rebuilt, gave the verdicts below (``runs/release-1.0.txt``). The RTL has not changed since its freeze
-(21349dd), and the bench and model since fa09ab4, which added the ``resets`` run.
+The results are those of release 1.1 (runs slice-46 and top-43): sign-off's runs at both levels and our own checks,
+the failing cases among them. The build was made by ``make signoff`` in a fresh clone of commit 6959311 with an empty
+build folder. After ``signoff run --record`` had written the new figures, ``make signoff`` at commit 2247ffc on the
+same build, with no layout stage rebuilt, gave the verdicts below, and ``signoff run --release`` passed at both levels
+(``runs/release-1.1.txt``). The top's RTL has not changed since its freeze (21349dd), and the slice's last changed in
+89f3d45. The top-level bench and the model have not changed since fa09ab4, which added the ``resets`` run.
 
 .. list-table::
    :header-rows: 1
@@ -126,25 +126,25 @@ with no stage rebuilt, gave the verdicts below (``runs/release-1.0.txt``). The R
    * - Sustained workload at 23 Mpps per slice
      - ``workload``
      - 23.002 Mpps on every slice, and all 1,852 frames within 14 cycles (largest 13). Passes on the RTL and on both
-       netlists of each level (slice-42, top-39). Goal ``bench_slice_mpps`` met (top-39).
+       netlists of each level (slice-46, top-43). Goal ``bench_slice_mpps`` met (top-43).
      -
    * - Latency of at most 14 cycles
      - ``latency``, and the bound in every run
-     - Largest 14, all 768 frames checked. Goal ``bench_latency_cycles`` met (top-39).
+     - Largest 14, all 768 frames checked. Goal ``bench_latency_cycles`` met (top-43).
      - The pipeline's own figures of 12 and 13 cycles are not checked.
    * - Activity for power from the workload
      - sign-off power on ``workload``
-     - 23.88 mW per slice (slice-42), 114.0 mW for the block, each slice counted at its own figure (top-39),
+     - 19.84 mW per slice (slice-46), 95.76 mW for the block, each slice counted at its own figure (top-43),
        typical corner, averaged over the frames of the run (12,458 ns to 31,458.8 ns).
      - Activity comes from a run without cell delays, so glitch power is left out.
    * - Bench on the RTL and on the netlists
      - sign-off bench and gatesim
      - All twelve runs pass on the RTL, and on the synthesized and final netlists from three random starts and
-       from all ones (slice-42, top-39).
+       from all ones (slice-46, top-43).
      -
    * - Each reset alone in mid-traffic
      - ``reset_core``, ``reset_apb``
-     - Pass (slice-42, top-39). Eleven frame tails were offered after a core reset.
+     - Pass (slice-46, top-43). Eleven frame tails were offered after a core reset.
      -
    * - An access in the first cycle after each reset
      - ``reset_core``, ``reset_apb``, ``reset_both``, ``apb``
@@ -165,7 +165,8 @@ with no stage rebuilt, gave the verdicts below (``runs/release-1.0.txt``). The R
      - Pass. Both resets together from the uninitialised RTL (one Verilator seed), and every run from three random
        starts and all ones on both netlists.
      - ``resets`` covers each reset alone and both at their minimum from a random start. It passed on the RTL and on
-       both netlists of each level (slice-42, top-39), and with seeds 7 to 12 in a separate build.
+       both netlists of each level (slice-46, top-43). Seeds 7 to 12 ran once in a separate build, on the RTL
+       before the slice's last change.
    * - Resets in each cycle of a transfer between clocks
      - ``reset_core``, ``reset_apb``
      - Pass. Core reset: 12 accesses refused, 9 completed while meeting the reset, 15 done before it. APB reset: 32
@@ -179,54 +180,57 @@ with no stage rebuilt, gave the verdicts below (``runs/release-1.0.txt``). The R
      -
    * - Four-state: no control output unknown after reset
      - ``make fourstate``
-     - FOURSTATE PASS (clean checkout at e2d3909). Every slice sent one frame and gave two counter events.
+     - FOURSTATE PASS (release 1.1). Every slice sent one frame and gave two counter events.
      - RTL only. ``mac_data``, ``mac_bytes``, ``mac_port``, ``apb_prdata`` and ``scan_out`` are not checked.
    * - Scan shift through every chain
      - ``make scan-shift``
-     - SCAN PASS on the final netlists of slice-42 and top-39: all 21 chains at their lengths, 1,024 reset pins
-       inactive in all 1,406 shift cycles, all 14 reset-pipeline registers at 0 and 1.
+     - SCAN PASS on the final netlists of slice-46 and top-43: all 21 chains at their lengths, 996 reset pins
+       inactive in all 1,434 shift cycles, all 14 reset-pipeline registers at 0 and 1.
      - Shift only, no capture.
    * - Coverage of 90% of lines and branches
      - sign-off coverage, all runs
-     - Slice 99.48% of lines (573 of 576) and 99.18% of branches (243 of 245), slice-42. Top 99.64%
-       (834 of 837) and 99.43% (351 of 353), top-39.
+     - Slice 99.49% of lines (581 of 584) and 99.20% of branches (247 of 249) with its own testbench, and
+       99.14% of lines (579 of 584) and the same branches by the top's bench alone, which is what counts at a
+       release (slice-46). Top 99.41% (840 of 845) and 99.44% (355 of 357), top-43.
      - The places listed under Coverage.
    * - Mutants, 26 of 30 and 14 of 20 in control logic
      - sign-off mutants
-     - Slice 27 of 30 and 20 of 20 (slice-42). Top 27 of 30 and 19 of 20 (top-39).
+     - Slice 27 of 30, with one more proved equivalent, and 20 of 20 (slice-46). Top 27 of 30 and 19 of 20
+       (top-43).
      - The survivors listed under Mutants.
    * - Final netlist equal to the synthesized one and to the RTL
      - sign-off equiv and rtl
-     - Pass at both levels (slice-42, top-39).
+     - Pass at both levels (slice-46, top-43).
      - Functional mode only. At the top, 8 of 14,496 points (APB request address bits) rest on 64 random runs of
        20,000 cycles.
    * - Clock-domain crossings
      - sign-off crossings
-     - Every crossing of the top has its listed scheme and structure (top-39). The slice has none.
+     - Every crossing of the top has its listed scheme and structure (top-43). The slice has none.
      - The stability of qualified data is left to the bench.
    * - Port check 1, sky130 netlist equivalent to IHP's
      - ``make port-equiv``
-     - Both parts equivalent, both planted faults found (clean checkout at e2d3909).
+     - Both parts equivalent, both planted faults found (release 1.1).
      - The IHP side is the port synthesis, not the flow's netlist. The wrappers and synchronizers are cut out.
    * - Port check 2, same streams and cycles on both netlists
      - ``make port-sim``
-     - 1,852 ``bm`` and 2,315 ``mac`` beats per slice identical, the last in cycle 3,646 (clean checkout).
+     - 1,852 ``bm`` and 2,315 ``mac`` beats per slice identical, the last in cycle 3,646 (release 1.1).
      - Only ``workload``, in functional mode, on the same port synthesis.
    * - Each own check fails on a bad input
      - the ``*-bad`` targets
-     - In the clean checkout: ``fourstate-bad`` reported ``mac*_valid`` unknown in core cycle 13,
+     - In release 1.1: ``fourstate-bad`` reported ``mac*_valid`` unknown in core cycle 13,
        ``check-floorplan-bad`` named all 16 faults, ``scan-shift-bad`` found its shortened chain,
        ``flat-timing-bad`` caught the hold misses from the top into the slices, and ``strip-check-bad``,
        ``antenna-strict-bad`` and ``views-bad`` caught every planted fault. The port check's faults are above.
      -
 
 Sign-off also asks the project's own scripts for flat timing across the levels and for the targets that the
-``signoff`` command does not measure. In the clean checkout ``make flat-timing`` passed in both modes at both
-corners (worst setup +0.191 ns and worst hold +0.047 ns). ``make strip-check`` passed (53.9% of the core, channels of 39.04 to
-39.52 um, no TopMetal2 in either GDS, which also keeps the kit's TM2.bR spacing), and the strict antenna deck passed
-with no gate input over a ratio of 220 (four at 200.1, inside the slices' translation macros). CI (``make ci``) runs the lock, design, bench, coverage and mutant
-checks of both levels on every landing, and its logs are not kept with these runs. Two demands do not apply. No SBY
-or EQY proof is run (the port proof uses ABC), and the constraints set no clock-path slew limit.
+``signoff`` command does not measure. In release 1.1 ``make flat-timing`` passed in both modes at both corners
+(worst setup +0.168 ns and worst hold +0.037 ns). ``make strip-check`` passed (52.5% of the core, channels of 39.04
+to 39.52 um, no TopMetal2 in either GDS, which also keeps the kit's TM2.bR spacing), and the strict antenna deck
+passed with no gate input over a ratio of 220 (three from 200.3 to 201.7, on registers of the top's own logic).
+CI (``make ci``) runs the lock, design, bench, coverage and mutant checks of both levels on every landing, and its
+logs are not kept with these runs. Two demands do not apply. No SBY or EQY proof is run (the port proof uses ABC),
+and the constraints set no clock-path slew limit.
 
 Design review cases
 -------------------
@@ -238,16 +242,16 @@ Case Covered by                                                 Last result and 
                                                                 values, so that the two streams can be compared.
 2    ``workload``, bound on every frame                         Pass, largest 13
 3    ``corner``, double tags with gaps before beat 1            Pass
-4    floorplan check in CI, ``make strip-check``                Channels 39.04 to 39.52 um, utilization 53.9%
-                                                                (slice-42, top-39)
+4    floorplan check in CI, ``make strip-check``                Channels 39.04 to 39.52 um, utilization 52.5%
+                                                                (slice-46, top-43)
 5    ``apb``, 60 clock phases                                   Pass, seen 5 to 7 and 7 to 8 cycles. The testbench
                                                                 holds the interface table's ranges exactly.
 6    ``reset_core``, ``reset_apb``, ``reset_both``              Pass
-7    scan shift, reset-pipeline registers at 0 and 1            Pass (final netlists of slice-42 and top-39)
+7    scan shift, reset-pipeline registers at 0 and 1            Pass (final netlists of slice-46 and top-43)
 8    ``corner``, 1 to 20 bytes, POP 2 and SWAP 2 on 0 to 2 tags Pass
 9    ``corner``, errored frames                                 Pass
 10   ``reset_core``, four-state simulation                      Pass
-11   top global route                                           No overflow (top-39)
+11   top global route                                           No overflow (top-43)
 12   ``latency``, POP 1 and POP 2                               Pass, bound only
 13   ``reset_core``, tail kept offered                          Pass, 11 tails
 14   ``reset_apb``, each cycle of a write                       Pass
@@ -259,7 +263,10 @@ Case Covered by                                                 Last result and 
 Coverage
 --------
 
-Two places are never reached, at either level.
+Two places are never reached, at either level. A third, the register that holds a waiting result in
+``ete_decision``, is loaded only when a membership answer comes later than the top's 6 cycles. The slice's own
+testbench reaches it, but the top's bench never does, so it is uncovered at the top and in the slice's release run,
+which counts the top's bench alone.
 
 ========================================================= ===========================================================
 Place                                                     Why no run reaches it

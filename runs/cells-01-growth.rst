@@ -320,9 +320,38 @@ reach the top's registers 0.20 ns later; which paths needed them was not traced.
 round's delay cells and pin buffers and the antenna split's buffer.
 
 Release 1.0 (runs slice-42 and top-39) has the final DEFs of slice-41 and top-38 byte for byte, so these counts are
-the release's. The specification gives them by level under Sizes and budgets, with the 20 "other" cells counted
-as what they are: 14 delay cells and 5 slice-pin drivers as hold repair, and the split's buffer as design-rule
-repair.
+the release's. The specification of release 1.0 gave them by level under Sizes and budgets, with the 20 "other"
+cells counted as what they are: 14 delay cells and 5 slice-pin drivers as hold repair, and the split's buffer as
+design-rule repair.
+
+Release 1.1 (runs slice-46 and top-43)
+--------------------------------------
+
+``flow/common/cell_classes.tcl`` on the final databases of the release build (``eco/6_final.odb`` of each level),
+grouped as in the specification's section Sizes and budgets. The top's 35 cells of the last repair's second round,
+19 ``eco_hold`` cells (15 delay cells and 4 ``buf_2``) and 16 ``eco_pin`` drivers (``buf_4``), are counted as hold
+repair. Both placed counts equal sign-off's.
+
+======================================  ========  ========  ========  ========
+Class                                   slice-42  slice-46  top-39    top-43
+======================================  ========  ========  ========  ========
+logic, registers, clock gates           15,077    15,474    15,846    15,846
+design-rule repair buffers              3,655     3,831     4,250     4,219
+setup repair buffers                    2         0         54        72
+clock network                           1,936     2,159     1,637     1,607
+port buffers                            462       415       1,265     1,155
+tie cells                               562       575       300       300
+antenna diodes                          73        99        1,411     1,399
+hold buffers                            168       435       965       799
+placed cells                            21,935    22,988    25,728    25,397
+======================================  ========  ========  ========  ========
+
+The strip holds 117,349 placed cells, against 113,468 in release 1.0. Most of the slice's growth is the waiting
+register of the late-answer change (110 registers, a clock gate and their multiplexer) and 267 more hold buffers,
+nearly all on scan inputs where a chain passes between two clock trees (record of runs slice-45 and top-42,
+section The slice). The top lost 110 port buffers, since a delay cell now takes a port that drives only its buffer
+(``HOLD_PORT_FOLD``, in The clock plan of release 1.1, section Two further changes at the tree stage). Why the
+slice's clock network grew by 223 cells and the top's hold buffers fell by 166 was not traced.
 
 Not checked
 -----------
