@@ -247,7 +247,7 @@ ended SIGNOFF PASS for the slice, run slice-46, with 29 checks passed and for th
   ``patience = 12`` (not committed, ``--only drc``). The main rules and all six parts of the extra rules ended with
   no marker, the part with the latch-up rules (LU.c) after 4 hours 11 minutes and the whole check after 4 hours 16
   minutes (``runs/top-38-extra-drc.txt``). The same check on the GDS of run top-43 had not ended when these notes
-  were written, and its run is recorded in ``runs/top-43-extra-drc.txt``. The release runs (``--release``) of both
+  were written, so the extra rules are unchecked at the top of release 1.1. The release runs (``--release``) of both
   levels leave the extra rules out. The slice's own sign-off in ``make signoff`` ran them all, and every part ended
   with no marker (``runs/release-1.1.txt``).
 - Density rules, at both levels.
