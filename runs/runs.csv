@@ -113,3 +113,7 @@ top-42,ete_top,rtl 89f3d45,6_final (eco in two rounds; sign-off failed hold at u
 slice-46,ete_slice,rtl 89f3d45,6_final (release 1.1; fresh clone of 6959311; final DEF identical to slice-45's),0.331,0.0,0.037,0,0,520508,22988,release-1.1.txt
 top-43,ete_top,rtl 89f3d45,5_1_grt,-0.365,-24.471,-1.190,0,,,,release-1.1.txt
 top-43,ete_top,rtl 89f3d45,6_final (release 1.1; eco in two rounds with buf_2 fallback; fresh clone of 6959311),0.235,0.0,0.043,0,0,463205,25397,release-1.1.txt
+top-44,ete_top,rtl 89f3d45,5_1_grt (trial: configuration request registers packed beside the spine; from top-43's placement inputs),-0.466,-4.483,-0.656,0,,,,top-44-request-registers.rst
+top-44,ete_top,rtl 89f3d45,6_final (trial; sign-off failed electrical on the request clock root's fanout of 16),0.334,0.0,0.051,0,0,460428,25291,top-44-request-registers.rst
+top-45,ete_top,rtl 89f3d45,5_1_grt (trial: top-44 with tree nets cut to 8 loads),-0.570,-5.816,-0.585,0,,,,top-44-request-registers.rst
+top-45,ete_top,rtl 89f3d45,6_final (trial; sign-off passed but record; port skew 0.484 ns of 0.5; not adopted),0.242,0.0,0.025,0,0,461589,25371,top-44-request-registers.rst

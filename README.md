@@ -112,7 +112,10 @@ figures, given side by side above.
 - The slice's clock slew is 133.8 ps against the bar of 150 ps, with less margin than release 1.0's 97 ps.
 - A branch of the spine's request clock detours round membership bank 6 at global route (about 3 mm, 1.85 ns of slew
   at a leaf buffer's input at the slow corner). The last repair balances it and sign-off's clock checks pass at the
-  registers, but the detour stays (`runs/slice-45-late-answers.rst`, A clock branch round bank 6).
+  registers, but the detour stays (`runs/slice-45-late-answers.rst`, A clock branch round bank 6). Packing the
+  spine's configuration request registers beside the spine removes it in the trial runs top-44 and top-45, which pass
+  sign-off but for `record`, but the core clock's port skew rises to 0.484 ns of the 0.5 ns allowed, so the change
+  is kept as a patch and is not in the flow (`runs/top-44-request-registers.rst`).
 - Density rules were not run at either level. The kit's extra DRC rules ran in the slice's sign-off with no marker,
   and are left out at the top, as sign-off does for a release of over 10,000 cells. For release 1.0 a separate run of
   them on the top's GDS passed (`runs/top-38-extra-drc.txt`, a copy of the top's configuration with
