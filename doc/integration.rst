@@ -246,9 +246,9 @@ ended SIGNOFF PASS for the slice, run slice-46, with 29 checks passed and for th
   that release's GDS on every layer, with a copy of the top's configuration that sets ``extra_rules = true`` and
   ``patience = 12`` (not committed, ``--only drc``). The main rules and all six parts of the extra rules ended with
   no marker, the part with the latch-up rules (LU.c) after 4 hours 11 minutes and the whole check after 4 hours 16
-  minutes (``runs/top-38-extra-drc.txt``). The same check on the GDS of run top-43 had not ended when these notes
-  were written, so the extra rules are unchecked at the top of release 1.1. The release runs (``--release``) of both
-  levels leave the extra rules out. The slice's own sign-off in ``make signoff`` ran them all, and every part ended
+  minutes (``runs/top-38-extra-drc.txt``). The same check on the GDS of run top-43, the file that release 1.1's
+  sign-off read, passed in the same way after 4 hours 57 minutes (``runs/top-43-extra-drc.txt``). The release
+  runs (``--release``) of both levels leave the extra rules out. The slice's own sign-off in ``make signoff`` ran them all, and every part ended
   with no marker (``runs/release-1.1.txt``).
 - Density rules, at both levels.
 - DRC and LVS inside the slices at the top, which the slice's own run covers, and inside the SRAM macros.

@@ -74,6 +74,8 @@ Record                                 Decision
 ``release-1.1.txt``                    release 1.1: fresh clone of 6959311, figures recorded
                                        at 2247ffc, ``make signoff`` and ``--release`` passing
                                        at both levels
+``top-43-extra-drc.txt``               the kit's extra DRC rules on release 1.1's top GDS, in a
+                                       run of their own: no marker
 ``top-44-request-registers.rst``       trial, not adopted: the spine's configuration request
                                        registers packed beside the spine remove the request
                                        clock's detour, but port skew rises to 0.484 ns

@@ -117,10 +117,11 @@ figures, given side by side above.
   sign-off but for `record`, but the core clock's port skew rises to 0.484 ns of the 0.5 ns allowed, so the change
   is kept as a patch and is not in the flow (`runs/top-44-request-registers.rst`).
 - Density rules were not run at either level. The kit's extra DRC rules ran in the slice's sign-off with no marker,
-  and are left out at the top, as sign-off does for a release of over 10,000 cells. For release 1.0 a separate run of
-  them on the top's GDS passed (`runs/top-38-extra-drc.txt`, a copy of the top's configuration with
-  `extra_rules = true` and `patience = 12`, not committed, `--only drc`). The same run on top-43's GDS had not ended
-  at this commit, so the extra rules are unchecked at the top of release 1.1.
+  and are left out at the top, as sign-off does for a release of over 10,000 cells. A separate run of them on
+  top-43's GDS, the file that the release's sign-off read (a copy of the top's configuration with
+  `extra_rules = true` and `patience = 12`, not committed, `--only drc`), passed: the main rules and all six parts of
+  the extra rules ended with no marker, the latch-up part after 4 hours 52 minutes and the whole check after 4 hours
+  57 minutes (`runs/top-43-extra-drc.txt`). The release's sign-off itself did not run them.
 - Slices 1 and 2 sit 0.16 um and 0.32 um east of the straps' phase, since the slices' pitch of 1187.84 um is not a
   whole number of 0.48 um sites; their straps still overlap the top's (specification, Die outline at RTL freeze).
 - Sign-off timed the top on the slice's Liberty models; flat timing across both levels is our own check, and the
